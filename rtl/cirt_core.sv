@@ -410,7 +410,8 @@ module cirt_core #(
       4'd4, 4'd5: mem_rdata = pair_dout[1];
       4'd6, 4'd7: mem_rdata = pair_dout[2];
       4'd8, 4'd9: mem_rdata = pair_dout[3];
-      default: mem_rdata = state_dout_q;
+      4'd10: mem_rdata = state_dout_q;
+      default: mem_rdata = 64'd0;
     endcase
   end
 

@@ -122,11 +122,11 @@ module cirt_mbist (
           end
         end
         PREPARE: begin
-          phase_q <= abort ? DRAIN : ENABLE;
+          phase_q <= phase_t'(abort ? DRAIN : ENABLE);
           wait_q <= 2'd3;
         end
         ENABLE: begin
-          phase_q <= abort ? DRAIN : MARCH;
+          phase_q <= phase_t'(abort ? DRAIN : MARCH);
           element_q <= 3'd0;
           second_q <= 1'b0;
           address_q <= 9'd0;
@@ -145,7 +145,7 @@ module cirt_mbist (
               element_q <= element_q + 3'd1;
               address_q <= element_q == 3'd2 || element_q == 3'd3 ? 9'd511 : 9'd0;
             end else begin
-              phase_q <= group_q == 2'd2 ? DRAIN : GAP;
+              phase_q <= phase_t'(group_q == 2'd2 ? DRAIN : GAP);
               wait_q <= 2'd3;
             end
           end

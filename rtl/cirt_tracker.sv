@@ -428,7 +428,7 @@ module cirt_tracker (
     end
 
     if (read_return_pred_time) begin
-      pred_time_step <= time_step(step_difference);
+      pred_time_step <= tag_state_valid[pred_context_tag] ? time_step(step_difference) : 12'd0;
     end
 
     if (product_valid && (product_tag == PRODUCT_PRED)) begin
