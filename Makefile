@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+export FLOW_THREADS ?= 6
+export FLOW_BLOCK := cirt
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_BUILD ?= build/flow
+export FLOW_SDC ?= sdc/func.sdc
+export RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+BUILD := $(FLOW_BUILD)
+BLOCK := flow/$(FLOW_BLOCK)
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
+COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
+
+.PHONY: all synth floorplan place cts hold route finish eco gds check-floorplan early power-sources picture signoff clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+hold: $(BUILD)/4_hold.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+eco: $(BUILD)/7_eco.odb
+gds: $(BUILD)/6_final.gds
+
+# Stage input digests are rewritten only when their content changes, so a stage restarts on changed
+# inputs and never on dates alone.
+define inputs
+$(BUILD)/inputs/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D) $(BUILD)/reports $(BUILD)/logs
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call inputs,synth,design.json $(RTL_FILES) $(BLOCK)/setup.tcl $(BLOCK)/synth.tcl $(BLOCK)/abc.script))
+$(eval $(call inputs,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOW_SDC) $(BLOCK)/floorplan.tcl $(BLOCK)/pads.tcl $(BLOCK)/macros.tcl $(BLOCK)/keepouts.tcl $(BLOCK)/scan.tcl $(BLOCK)/pdn.tcl))
+$(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/scan.tcl $(BLOCK)/place.tcl))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clock.tcl))
+$(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/hold.tcl))
+$(eval $(call inputs,route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl))
+$(eval $(call inputs,finish,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl))
+$(eval $(call inputs,eco,$(BUILD)/6_final.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/eco.tcl))
+
+$(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
+	yosys -q -c $(BLOCK)/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/inputs/floorplan.sha
+	$(OPENROAD) $(BLOCK)/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+$(BUILD)/3_place.odb: $(BUILD)/inputs/place.sha
+	$(OPENROAD) $(BLOCK)/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+
+$(BUILD)/4_cts.odb: $(BUILD)/inputs/cts.sha
+	$(OPENROAD) $(BLOCK)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+
+$(BUILD)/4_hold.odb: $(BUILD)/inputs/hold.sha
+	$(OPENROAD) $(BLOCK)/hold.tcl > $(BUILD)/logs/4_hold.log 2>&1 || (tail -20 $(BUILD)/logs/4_hold.log; exit 1)
+
+$(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
+	$(OPENROAD) $(BLOCK)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/inputs/finish.sha
+	$(OPENROAD) $(BLOCK)/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; exit 1)
+
+$(BUILD)/7_eco.odb: $(BUILD)/inputs/eco.sha
+	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -20 $(BUILD)/logs/7_eco.log; exit 1)
+
+# GDS: the kit's cells, pads and SRAMs streamed in under the routed DEF, with a run-time copy of the
+# KLayout technology whose LEF paths count from the DEF's folder
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/kit
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
+	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/sg13g2_io.lef $(KIT)/lef/bondpad_70x70.lef \
+	  $(foreach m,$(SRAMS),$(KIT)/lef/$(m).lef) --reference-dir $(BUILD) --map-files $(KIT)/sg13g2.map
+	klayout -zz -rd design_name=cirt_chip -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/sg13g2_io.gds $(KIT)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map=$(KIT)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# constraints and taps before routing
+early: $(BUILD)/3_place.odb
+	signoff run signoff/cirt.toml --early $(BUILD)/3_place.odb --out build/signoff-early
+
+# feed points for signoff/cirt.toml's [power] table, to be copied there whenever the outline moves
+power-sources: $(BUILD)/2_floorplan.odb
+	@$(OPENROAD) scripts/power_sources.tcl 2> /dev/null | grep '^sources'
+
+# a picture of the placed floorplan
+picture: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture.py $(BUILD)/reports/3_place.boxes $(BUILD)/reports/3_place.png
+
+signoff: $(BUILD)/6_final.odb
+	signoff run signoff/cirt.toml --out build/signoff
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,38 @@
+source [file join $::env(FLOW_DIR) lib.tcl]
+
+# Placement is timed at the slow corner alone: with several corners in one session the forwarded
+# clock's latency mixes them, a fast strobe against slow data. Hold is repaired after the tree.
+load_stage 2_floorplan slow
+source [file join $block_dir query.tcl]
+source [file join $block_dir scan.tcl]
+
+# one tie cell for each tied pin, placed with the logic
+repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# a first placement without timing gives the flops their places for stitching
+global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+stitch_scan_chains
+global_connect
+
+# timing driven from the first run, on the functional constraints
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# The channel density limits serve global placement only. The legalizer takes them as full blockages
+# and fails on the DOUT registers beside the pins (DPL-0036), so they go before it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $build/reports/3_place_hold.txt
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,76 @@
+# queries for pads, macros and scan ends
+
+# the pad on a port
+proc pad_of {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad on port $port"
+}
+
+proc pads_of {ports} {
+  return [lmap port $ports {pad_of $port}]
+}
+
+# supply pads of one kind (vdd, vss, iovdd, iovss) on one side, in index order
+proc supply_pads {kind side} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "_${kind}_${side}(\\d+)$" [$inst getName] -> index] && [[$inst getMaster] isPad]} {
+      lappend found [list $index [$inst getName]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# an SRAM by its master and instance name
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# the core-side net of the pad on a port
+proc pad_net {port} {
+  set inst [[ord::get_db_block] findInst [pad_of $port]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "p2c"} {
+      return [$iterm getNet]
+    }
+  }
+  error "pad of $port has no p2c net"
+}
+
+proc pin_of {inst pin} {
+  return [$inst findITerm $pin]
+}
+
+# an instance's name as the RTL writes it, without the escapes that the database keeps
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc scan_tails {} {
+  global scan_tail_pattern
+  set tails {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $scan_tail_pattern [plain_name $inst] -> index] && [$inst findITerm D] ne "NULL"} {
+      dict set tails $index $inst
+    }
+  }
+  return $tails
+}

@@ -1,0 +1,115 @@
+# scan: flops swapped for scan flops before the grid, chains stitched by location after placement
+
+proc replace_scan_flops {} {
+  global scan_pairs scan_skip_pattern gate_cell
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [pad_net scan_en]
+  set replaced 0
+  set skipped 0
+  foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $scan_pairs $plain]} continue
+    set name [$inst getName]
+    if {[regexp $scan_skip_pattern [plain_name $inst]]} {
+      incr skipped
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_pairs $plain]] $name]
+    dict for {pin net} $nets {
+      [pin_of $scan $pin] connect $net
+    }
+
+    # until the chains are stitched, each flop shifts its own data
+    [pin_of $scan SCE] connect $enable
+    [pin_of $scan SCD] connect [dict get $nets D]
+    incr replaced
+  }
+
+  # synthesised clock gates pass the clock in shift, like the RTL's own
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set test [pin_of $inst SCE]
+    if {[$test getNet] ne $enable} {
+      $test disconnect
+      $test connect $enable
+      incr gates
+    }
+  }
+  puts "scan: $replaced flops replaced, $skipped left plain, $gates clock gates joined to scan_en"
+}
+
+# Chains follow a serpentine over 40 um strips and are cut into equal lengths, chain i from scan_in[i]
+# (the pad of win_data[i]) to scan_tail[i]. The tail is a scan flop too and takes the chain on its scan
+# input, so that its D keeps scan_in[i] as the RTL has it and the functional netlist stays equal.
+proc stitch_scan_chains {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set strip [ord::microns_to_dbu 40.0]
+  set flops {}
+  set tails [scan_tails]
+  set tail_names [lmap inst [dict values $tails] {$inst getName}]
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst getName] in $tail_names} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+  set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+  if {[dict size $tails] != $scan_chains} {
+    error "[dict size $tails] scan_tail flops, not $scan_chains"
+  }
+  set total [llength $flops]
+  set start 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $scan_chains}]
+    set previous [pad_net "win_data\[$chain\]"]
+    set members [end_in_domain [lrange $flops $start [expr {$end - 1}]]]
+    foreach entry $members {
+      set inst [lindex $entry 2]
+      set input [pin_of $inst SCD]
+      $input disconnect
+      $input connect $previous
+      set previous [chain_net $inst]
+    }
+    set tail_input [pin_of [dict get $tails $chain] SCD]
+    $tail_input disconnect
+    $tail_input connect $previous
+    puts "scan: chain $chain holds [expr {$end - $start}] flops"
+    set start $end
+  }
+}
+
+# A chain ends on the last flop of its segment that scan_tail_clock alone clocks, so that no shift path
+# into the tail starts in another domain.
+proc end_in_domain {members} {
+  global scan_tail_clock
+  for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $members $i 2]
+    set clocks [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_name $clock}]
+    if {$clocks eq [list $scan_tail_clock]} {
+      return [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+    }
+  }
+  error "no flop on $scan_tail_clock alone in a chain segment"
+}
+
+# the Q net of a flop, made if its Q drives nothing
+proc chain_net {inst} {
+  set output [pin_of $inst Q]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}

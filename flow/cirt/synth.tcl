@@ -1,0 +1,47 @@
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+
+set liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# kit cells and macros as black boxes
+read_liberty -lib $liberty
+read_liberty -lib $kit/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro $sram_masters {
+  read_liberty -lib $kit/lib/${macro}_slow_1p08V_125C.lib
+}
+
+read_slang --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# assertions and prints stay in simulation
+chformal -remove
+delete {t:$print}
+
+# pads and supply pads carry no logic, so keep them
+setattr -set keep 1 t:sg13g2_IOPad*
+
+synth -flatten -top $top -run :fine
+synth -top $top -run fine:check -noabc
+
+# clock gates for enable flops, test enable tied low here and joined to scan_en by the scan step
+clockgate -pos $gate_cell $gate_pins -tie_lo SCE -min_net_size $gate_min_flops
+
+# flops keep their RTL names for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+dfflibmap -liberty $liberty {*}$dont_use_args
+opt
+
+abc -D [expr {int($core_period * 1000)}] -liberty $liberty -script [file join [file dirname [info script]] abc.script] {*}$dont_use_args
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+tee -o $build/reports/synth_check.txt check
+tee -o $build/reports/synth_stat.txt stat -liberty $liberty
+write_verilog -noexpr -noattr -nohex -nodec $build/1_synth.v

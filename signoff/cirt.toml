@@ -1,0 +1,116 @@
+include = "signoff/cirt.limits.toml"
+design = "design.json"
+
+[vars]
+odb = "build/flow/6_final.odb"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "$odb"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/mbist.sdc"]
+
+# scan shift budgets for the tester, a quarter of the 40 ns shift period
+[[timing.port]]
+name = ["win_valid", "win_data*", "ring_din"]
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = ["rpt_valid", "rpt_data*", "ring_dout"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# pad cells, beside the kit's standard cells at each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray_q*"]
+reason = "Gray write pointer of the input FIFO, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.read_gray_q*"]
+reason = "Gray read pointer of the input FIFO, back into win_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage_q*"]
+reason = "FIFO words, read only at entries that the synchronised write pointer has passed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.request_toggle_q", "u_core.u_regs.response_toggle_q"]
+reason = "toggle handshake of the register ring, one toggle each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.frame_q*", "u_core.u_regs.response_q*"]
+reason = "ring frame and read data, held until the toggle that announces them has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clocks.port_request_q", "u_core.u_clocks.port_win_ack_q"]
+reason = "port reset request into win_clk and its acknowledge back"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset, released in each domain by its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["win_data"]
+to = ["u_core.scan_tail_q*"]
+reason = "the scan chain ends sample win_data[7:0] for the tester in test mode, where clk_core clocks every flop, and rpt_data leaves them unselected in functional mode"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by the tester, and constant in each mode"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "scan flops, their chains and the clock gates' test enables are added by the flow after synthesis"
+
+# power, fed where the core supply pads meet the core ring ('make power-sources' prints them again
+# whenever the outline moves)
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 337.88, 386.00], ["TopMetal1", 337.88, 2718.00], ["TopMetal1", 2886.28, 420.00], ["TopMetal1", 2886.28, 2800.00], ["TopMetal2", 502.00, 2886.46], ["TopMetal2", 1168.00, 337.88]]
+sources.VSS = [["TopMetal1", 351.88, 492.00], ["TopMetal1", 351.88, 2824.00], ["TopMetal1", 2872.28, 560.00], ["TopMetal1", 2872.28, 2660.00], ["TopMetal2", 2722.00, 2872.46], ["TopMetal2", 2056.00, 351.88]]
