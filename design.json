@@ -72,7 +72,8 @@
       "+test=anchor",
       "+test=idle",
       "+test=resets",
-      "+test=report_reset"
+      "+test=report_reset",
+      "+test=discard"
     ]
   },
   "spec": "doc/interface.rst",

@@ -463,11 +463,13 @@ module cirt_sequencer (
   assign engine_idle = !engine_enable && windows_q == 5'd0 && !header_busy_q && !pred_start;
 
   // clock enables
+  // The gates stay open while the engine is in reset, so that every flop behind them is clocked
+  // into its reset value even when the reset level was already low at power-up and gave no edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correlate_clock_enable <= 1'b0;
-      merge_clock_enable <= 1'b0;
-      tracker_clock_enable <= 1'b0;
+      correlate_clock_enable <= 1'b1;
+      merge_clock_enable <= 1'b1;
+      tracker_clock_enable <= 1'b1;
     end else begin
       correlate_clock_enable <= correlate_go || age_q == AGE_STARTING || age_q < 9'd80;
       merge_clock_enable <= age_q == 9'd69 || scheduled_q || merge_start || merges_open_q != 2'd0;

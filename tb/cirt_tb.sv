@@ -52,7 +52,7 @@ module cirt_tb;
   logic clk_core = 1'b0;
   logic win_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic win_valid = 1'b0;
@@ -92,7 +92,6 @@ module cirt_tb;
   int errors = 0;
   bit finished = 1'b0;
   bit checks_armed = 1'b0;
-  bit run_active = 1'b0;
 
   // vectors
   logic [16:0] window_words [MAX_WORDS];
@@ -208,6 +207,10 @@ module cirt_tb;
         finish_run();
       end
     join_none
+
+    // rst_n falls before the first clock edge, so every asynchronous reset acts from a random start too
+    #(0.5);
+    rst_n = 1'b0;
     run_test();
     finish_run();
   end
@@ -257,7 +260,7 @@ module cirt_tb;
     win_data = quiet ? 16'h0000 : next_junk();
   endtask
 
-  // sends windows first .. first+count-1, gap idle words between them; starts in a drive slot
+  // windows first to first + count - 1 with gap idle words between them, from a drive slot
   task automatic send_windows(int first, int count, int gap);
     for (int w = first; w < first + count; w++) begin
       if (w >= window_total) begin
@@ -626,7 +629,7 @@ module cirt_tb;
     #(100.0);
   endtask
 
-  // 256 windows at line rate
+  // every window at line rate
   task automatic run_workload();
     load_windows("workload");
     load_reports("workload");
@@ -776,10 +779,8 @@ module cirt_tb;
 
   // registers, configured windows, memory access while paused
   task automatic run_ring();
-    logic [31:0] data;
     logic [31:0] status;
     logic [63:0] row;
-    logic [63:0] expected_row;
     int last_window;
     int entry;
     int tag;
@@ -850,7 +851,7 @@ module cirt_tb;
     if (!idle_seen)
       fail("STATUS.engine_idle not set after the pause");
 
-    // buffer rows of the last window: header rows and first and last tap rows
+    // header rows of the last window, first tap row of the one before
     memory_read(MEMORY_BUF0 + last_window % 2, 64 * ((last_window / 2) % 8) + 32, row);
     check_value("buffer header row 32", row, {header_word(last_window, 1), header_word(last_window, 2), header_word(last_window, 3), header_word(last_window, 4)});
     check_register("STATUS after an accepted command", REG_STATUS, 32'h0000_07FF, status_word(1, 0, 0, 0, 0, 0, 0));
@@ -859,7 +860,7 @@ module cirt_tb;
     memory_read(MEMORY_BUF0 + (last_window - 1) % 2, 64 * (((last_window - 1) / 2) % 8), row);
     check_value("buffer tap row 0", row, {16'h0000, header_word(last_window - 1, 8), header_word(last_window - 1, 9), header_word(last_window - 1, 10)});
 
-    // entry row of the last window: update count and leading edge
+    // update count and leading edge in the entry row of the last window
     entry = window_entry(last_window);
     count = 0;
     le = -1;
@@ -880,7 +881,7 @@ module cirt_tb;
     if (row == 64'd0)
       fail($sformatf("reference word 8 of entry %0d is 0 after its merges", entry));
 
-    // tag rows of the last window's tag: last update time and blink
+    // last update time and blink in the tag rows
     tag = window_tag(last_window);
     last_of_tag = last_window;
     memory_read(MEMORY_STATE, 128 + 4 * tag + 2, row);
@@ -996,7 +997,6 @@ module cirt_tb;
 
   // port_reset in mid-window, then rst_n in mid-traffic
   task automatic run_resets();
-    real start_time;
     int responses;
     load_windows("resets");
     load_reports("resets");
@@ -1007,7 +1007,6 @@ module cirt_tb;
 
     // port_reset lands at about word 50 of w4, w5 follows while it is held
     align_drive(1'b0);
-    start_time = $realtime;
     fork
       send_windows(0, 6, 0);
       begin
@@ -1150,7 +1149,7 @@ module cirt_tb;
     send_windows(4, 3, 5);
     check_counters(4, 0, 3, 0);
 
-    // a window whose sync word comes before the clearing write is captured
+    // a window whose sync word comes before the clearing write is discarded too
     fork
       ring_write(REG_CONTROL, ENABLE);
       begin
