@@ -126,3 +126,37 @@ proc save_picture {name} {
     puts "no picture: $message"
   }
 }
+
+# worst setup slack of each unit, by the instance path of the endpoint
+proc report_unit_slack {file} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set parts [split $pin .]
+    set unit [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack $pin]
+    }
+  }
+  set channel [open $file w]
+  foreach unit [lsort [dict keys $worst]] {
+    lassign [dict get $worst $unit] slack pin
+    puts $channel [format "%-28s %8.3f  %s" $unit $slack $pin]
+  }
+  close $channel
+}
+
+# worst path through the DOUT pins of each SRAM
+proc report_dout_paths {file} {
+  set channel [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set paths [find_timing_paths -path_delay max -through [get_pins $name/A_DOUT*] -group_path_count 1]
+    foreach path $paths {
+      puts $channel [format "%-40s %8.3f  %s" $name [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $channel
+}

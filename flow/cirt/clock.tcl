@@ -1,8 +1,19 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
+source [file join $block_dir query.tcl]
 
 # Tree and setup repair at the slow corner alone. With several corners in one session the forwarded
 # clock's latency mixes them, and repair chases report port misses that sign-off does not see.
 load_stage 3_place slow
+set block [ord::get_db_block]
+
+# The tree builder puts the SRAMs on a macro tree of their own, which clocked them about 3 ns before the
+# flops. Their clock pins leave the net for the build and join the register tree afterwards.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK A_BIST_CLK} {
+    [$inst findITerm $name] disconnect
+  }
+}
 
 # clock tree: Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks
 set_wire_rc -clock -layer Metal5
@@ -10,21 +21,290 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none
 set_propagated_clock [all_clocks]
-repair_clock_nets
 
-# port budgets follow the built tree, so the constraints are read again before repair
+# port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+proc update_clock_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# clk_core latency in ns at a pin, midway between early and late
+proc core_arrival {iterm} {
+  set pin [sta::find_pin "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk_core]} {
+    return ""
+  }
+  return [expr {[lindex [dict get $found clk_core] 1] * 1e9}]
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms {core_arrival $iterm}]
+  set times [lsearch -all -inline -not -exact $times ""]
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc is_gate {inst} {
+  return [string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sink_count {net} {
+  return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+}
+
+# register clock pins below a net, through tree buffers and, if asked, through clock gates
+proc flops_below {net {through_gates 1}} {
+  set found {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_gate $inst]} {
+      if {$through_gates && $pin eq "CLK"} {
+        lappend found {*}[flops_below [output_net $inst]]
+      }
+    } elseif {[is_tree_buffer $inst]} {
+      lappend found {*}[flops_below [output_net $inst] $through_gates]
+    } elseif {$pin eq "CLK"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc gates_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    } elseif {[is_tree_buffer $inst]} {
+      lappend found {*}[gates_below [output_net $inst]]
+    }
+  }
+  return $found
+}
+
+# The items that a net's latency balance adjusts: each clock gate below it, and each branch of the tree
+# that reaches flops and no gate. A branch with both is split further.
+proc balance_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend items [list $iterm [flops_below [output_net $inst]]]
+      }
+    } elseif {[is_tree_buffer $inst]} {
+      set below [output_net $inst]
+      set flops [flops_below $below 0]
+      set gate_pins [gates_below $below]
+      if {[llength $flops] && [llength $gate_pins]} {
+        lappend items {*}[balance_items $below]
+      } elseif {[llength $flops]} {
+        lappend items [list $iterm $flops]
+      } else {
+        foreach gate_pin $gate_pins {
+          lappend items [list $gate_pin [flops_below [output_net [$gate_pin getInst]]]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend items [list $iterm [list $iterm]]
+    }
+  }
+  return $items
+}
+
+# a chain of delay cells and buffers in front of one clock pin
+proc delay_pin {iterm cells} {
+  global delay_count
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set previous [$iterm getNet]
+  $iterm disconnect
+  foreach cell $cells {
+    incr delay_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_$delay_count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_delay_net_$delay_count]
+    $net setSigType CLOCK
+    [input_pin $inst] connect $previous
+    [$inst findITerm X] connect $net
+    set previous $net
+  }
+  $iterm connect $previous
+}
+
+# Every item below a net is delayed to the latest item's mean flop latency. The steps are a little longer
+# than the cells' delays, so a chain falls short rather than overshoots, and a second pass tops it up.
+set delay_count 0
+set delay_steps {sg13g2_dlygate4sd3_1 0.75 sg13g2_buf_2 0.22}
+set balance_tolerance 0.08
+proc balance_net {net} {
+  global delay_steps balance_tolerance
+  set items [balance_items $net]
+  set means [lmap item $items {mean_arrival [lindex $item 1]}]
+  set known [lsearch -all -inline -not -exact $means ""]
+  if {[llength $known] < 2} {
+    return 0
+  }
+  set latest [tcl::mathfunc::max {*}$known]
+  set added 0
+  foreach item $items mean $means {
+    if {$mean eq "" || $latest - $mean < $balance_tolerance} continue
+    set short [expr {$latest - $mean}]
+    set cells {}
+    foreach {cell step} $delay_steps {
+      set count [expr {int($short / $step)}]
+      set short [expr {$short - $count * $step}]
+      lappend cells {*}[lrepeat $count $cell]
+    }
+    if {[llength $cells]} {
+      delay_pin [lindex $item 0] $cells
+      incr added [llength $cells]
+    }
+  }
+  return $added
+}
+
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[is_gate $driver]} {
+      incr depth
+    } elseif {![is_tree_buffer $driver]} {
+      break
+    }
+    set net [[input_pin $driver] getNet]
+  }
+  return $depth
+}
+
+# The tree builder hangs each gate on its parent tree's leaves and builds the gated tree below it, so a
+# gated flop waited for two trees. The root clock gates move to the top of the core tree, as the plan places
+# them near the root.
+set root_net [pad_net clk_core]
+set tap $root_net
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]] && [llength [gates_below [output_net [$iterm getInst]]]]} {
+    set tap [output_net [$iterm getInst]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [regexp {_clock_gate\.u_cell$} [plain_name $inst]]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    puts "root clock gate [plain_name $inst] on [$tap getName]"
+  }
+}
+repair_clock_nets
+update_clock_timing
+
+# latency balance from the deepest gates up to the pad, twice
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates [list [gate_depth $inst] $inst]
+  }
+}
+foreach pass {1 2} {
+  foreach entry [lsort -integer -decreasing -index 0 $gates] {
+    if {[balance_net [output_net [lindex $entry 1]]]} {
+      update_clock_timing
+    }
+  }
+  puts "pass $pass: [balance_net $root_net] delay cells below the pad"
+  update_clock_timing
+}
+puts "clock delay cells $delay_count"
+
+# Each SRAM joins the ungated register tree where the tree's latency is the flops' mean less a little, since
+# its read path binds and its inputs have time to spare. Nearby tree nets with room for two pins are preferred.
+set sram_lead 0.3
+set flop_mean [mean_arrival [flops_below $root_net]]
+set candidates {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+  if {![string match *core_clk_core_regs* [$net getName]] || [sink_count $net] > 6} continue
+  lappend candidates [list $net [core_arrival $driver] {*}[[$driver getInst] getLocation]]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm A_CLK]
+  set box [$clock_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net time cx cy
+    if {$time eq "" || [sink_count $net] > 6} continue
+    set cost [expr {abs($time - ($flop_mean - $sram_lead)) + 0.2e-3 * (abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  foreach name {A_CLK A_BIST_CLK} {
+    [$inst findITerm $name] connect $best
+  }
+  puts "[plain_name $inst] clock on [$best getName]"
+}
 estimate_parasitics -placement
+repair_clock_nets
+update_clock_timing
+report_clock_skew > $build/reports/4_cts_skew.txt
+
+# repair on the balanced tree
 repair_design
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 > $build/reports/4_cts_setup.txt
-report_clock_skew > $build/reports/4_cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/4_cts_setup.txt
 report_stage 4_cts
 save_stage 4_cts

@@ -11,12 +11,12 @@ if {[info exists ::env(ECO_SPEF)]} {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 0.05
+repair_timing -setup -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64
 
 report_stage 7_eco
 save_stage 7_eco

@@ -1,10 +1,9 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 load_stage 5_route
 
-# filler cells without decaps, placed after routing
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
+check_antennas -report_file $build/reports/6_final_antenna.txt
 
 report_stage 6_final
 save_stage 6_final

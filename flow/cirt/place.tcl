@@ -31,8 +31,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 check_placement -verbose
 
+# setup repair at the slow corner, then legal again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/3_place_setup.txt
+report_unit_slack $build/reports/3_place_units.txt
+report_dout_paths $build/reports/3_place_dout.txt
 report_checks -path_delay min -group_path_count 5 > $build/reports/3_place_hold.txt
 report_stage 3_place
 save_stage 3_place

@@ -65,6 +65,7 @@ proc stitch_scan_chains {} {
     lappend flops [list $row $key $inst]
   }
   set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+  set flops [group_by_domain $flops]
   if {[dict size $tails] != $scan_chains} {
     error "[dict size $tails] scan_tail flops, not $scan_chains"
   }
@@ -87,6 +88,36 @@ proc stitch_scan_chains {} {
     puts "scan: chain $chain holds [expr {$end - $start}] flops"
     set start $end
   }
+}
+
+# In the functional mode a shift path between two asynchronous domains other than the core clock would
+# be timed as an unrelated clock pair. Each smaller domain therefore stands as one block in the middle of a
+# chain, between core flops, and every hop in or out of it is a bounded core crossing.
+proc group_by_domain {flops} {
+  global scan_tail_clock scan_chains
+  set core {}
+  set blocks {}
+  foreach entry $flops {
+    set inst [lindex $entry 2]
+    set clocks [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_name $clock}]
+    if {$clocks eq [list $scan_tail_clock]} {
+      lappend core $entry
+    } else {
+      dict lappend blocks [join $clocks +] $entry
+    }
+  }
+  set length [expr {[llength $flops] / $scan_chains}]
+  set ordered {}
+  set taken 0
+  set chain 0
+  foreach domain [lsort [dict keys $blocks]] {
+    set middle [expr {max(0, $chain * $length + $length / 2 - [llength $ordered])}]
+    set ordered [concat $ordered [lrange $core $taken [expr {$taken + $middle - 1}]] [dict get $blocks $domain]]
+    incr taken $middle
+    puts "scan: [llength [dict get $blocks $domain]] flops of $domain in chain $chain"
+    incr chain
+  }
+  return [concat $ordered [lrange $core $taken end]]
 }
 
 # A chain ends on the last flop of its segment that scan_tail_clock alone clocks, so that no shift path

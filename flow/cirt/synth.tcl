@@ -24,8 +24,9 @@ delete {t:$print}
 # pads and supply pads carry no logic, so keep them
 setattr -set keep 1 t:sg13g2_IOPad*
 
-synth -flatten -top $top -run :fine
-synth -top $top -run fine:check -noabc
+# booth multipliers and kogge-stone carry chains, since the 8.68 ns products need both
+synth -flatten -booth -top $top -run :fine
+synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # clock gates for enable flops, test enable tied low here and joined to scan_en by the scan step
 clockgate -pos $gate_cell $gate_pins -tie_lo SCE -min_net_size $gate_min_flops
