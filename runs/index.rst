@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Each row is one flow run of the full design. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns
+setup uncertainty, from the flow's own timing with placement parasitics, before the clock tree unless the stage
+says otherwise. Hold before the tree is with ideal clocks and is not repaired there. Area is standard cells
+without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are given once routing has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (mm2)
+     - Record
+   * - P1
+     - before 43deead
+     - placement
+     - -5.143
+     - -308.2
+     - -0.310
+     - not routed
+     - not routed
+     - 125,259
+     - 1.614
+     - first_placement.rst
+   * - P3
+     - 43deead
+     - placement
+     - -1.039
+     - -283.1
+     - -1.600
+     - not routed
+     - not routed
+     - 125,637
+     - 1.667
+     - first_placement.rst
+   * - C1
+     - 43deead
+     - clock tree and hold (trial)
+     - -1.10
+     - -177
+     - +0.044 (fast)
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - first_placement.rst
+   * - P4
+     - b0fabb9 and Booth synthesis
+     - placement
+     - -2.354
+     - -548.5
+     - -1.573
+     - not routed
+     - not routed
+     - 114,980
+     - 1.572
+     - booth_synthesis.rst
+   * - P5
+     - 3b7944b
+     - placement with setup repair
+     - -0.694
+     - -76.2
+     - -1.371
+     - not routed
+     - not routed
+     - 115,606
+     - 1.578
+     - placement_repair.rst

@@ -1,0 +1,66 @@
+# CIRT
+
+CIRT is the channel-impulse-response tracker of a UWB location hub. It takes 64-tap CIR windows from a
+backhaul aggregator on a 16-bit port, aligns each window to the predicted first path, correlates it against a
+stored reference for its tag and anchor, merges it into that reference, updates the tag's two-state
+clock-offset filter and reports arrival time and quality on an 8-bit port. It is built in IHP SG13G2 at
+115.2 MHz as one flat level, `cirt_chip`: 55 pads around a core with eleven SRAM macros.
+
+![Placed layout](runs/layout.png)
+
+The design is not signed off. The trial netlist is placed on its designed floorplan; clock tree, routing, GDS
+and the whole sign-off run are the next work. The table gives each target against the latest measured figure.
+
+| Target (Statement of Work) | Measured | Run, commit |
+|---|---|---|
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.694 ns, TNS -76.2 ns at placement, before the clock tree (tracker and correlator paths being pipelined) | P5, 3b7944b |
+| Hold at the fast corner | not yet timed on a built tree | |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P5, 3b7944b |
+| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P5, 3b7944b |
+| 55 pads on the stated sides | 55 pads placed, floorplan check passes | P5, 3b7944b |
+| Core utilization 53% | 52.0% | P5, 3b7944b |
+| About 32,000 placed instances (estimate) | 115,606 placed, 87,946 synthesized; the datapath at one tap per cycle needs far more than the estimate (runs/first_placement.rst) | P5, 3b7944b |
+| Throughput: one update per 72 cycles | 72 cycles (bench capacity run) | bench on the RTL, 1863bae |
+| Latency at most 200 core cycles, pad to pad | 192 cycles (bench latency run, RTL) | bench on the RTL, 1863bae |
+| Static IR drop within 2% per rail at 1.25 times full load | not run | |
+| Idle standard-cell power at most 15% of full load | not run | |
+| One anchor at most 40% of full-load core power | not run | |
+| At least 90% of flops behind clock gates | not measured | |
+| DRC and LVS clean, GDS with seal ring and fill | not run | |
+
+What is closed and what is open is kept in `signoff/pending` (items of the sign-off command) and in the run
+records under `runs/`.
+
+## Tools
+
+The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only SIGNOFF PASS
+is signed off. It also uses Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review table, integration notes |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-accurate reference model, its tests and the generator of the bench vectors |
+| `tests/cases/` | bench vectors written by the model |
+| `tb/` | the self-checking chip testbench |
+| `sdc/` | constraints for the modes `func`, `shift` and `mbist` |
+| `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, ECO |
+| `scripts/` | floorplan and scan check, pictures, power feed points |
+| `checks/` | the project's own measurements (four-state reset simulation) |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `runs/` | run table and run records |
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: model tests, vector check, sign-off design, bench and mutants, synthesis and the flow through placement, early sign-off, floorplan and scan check, four-state simulation |
+| `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make signoff` | every stage to GDS and the whole sign-off run |
+| `python3 model/make_cases.py` | writes the bench vectors |
+| `bash checks/fourstate/run.sh [netlist]` | four-state reset simulation in Icarus |
+
+`build/` is local and never committed. Each flow stage restarts only when the content of its inputs changes.
