@@ -41,11 +41,12 @@ module cirt_aligner #(
   logic signed [7:0] capture_row;
   logic              capture_valid;
   logic [23:0]       low_tap_q;
-  logic [23:0]       taps_q [9];
+  logic [23:0]       taps_q [8];
+  logic [23:0]       taps_next [9];
   logic              shift_in;
   logic [23:0]       tap_in;
   logic              window_valid;
-  logic [95:0]       window;
+  logic [95:0]       window_q;
 
   // the first row read lies up to two rows after the window's first tap pair, so that every in-range
   // row is read within 64 cycles; the tap register is long enough to absorb that lag.
@@ -110,27 +111,36 @@ module cirt_aligner #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 8; i++) begin
         taps_q[i] <= 24'd0;
       end
     end else if (start) begin
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 8; i++) begin
         taps_q[i] <= 24'd0;
       end
     end else if (shift_in) begin
       taps_q[0] <= tap_in;
-      for (int i = 1; i < 9; i++) begin
+      for (int i = 1; i < 8; i++) begin
         taps_q[i] <= taps_q[i-1];
       end
     end
   end
 
-  // window of four taps for output step - 7, oldest tap first
+  // window of four taps for output step - 7, oldest tap first. It is selected from the tap register's
+  // next contents and registered, because the offset multiplexer ahead of the products does not fit the
+  // period; the register shifts in every step from 2 to 69, so the next contents are known a step early.
   assign window_valid = active_q && step_q >= 7'd7 && step_q <= 7'(LAST_STEP);
 
   always_comb begin
+    taps_next[0] = tap_in;
+    for (int i = 1; i < 9; i++) begin
+      taps_next[i] = taps_q[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      window[24*j +: 24] = taps_q[4'(offset_q) + 4'(3 - j)];
+      window_q[24*j +: 24] <= taps_next[4'(offset_q) + 4'(3 - j)];
     end
   end
 
@@ -140,7 +150,7 @@ module cirt_aligner #(
     .in_valid  (window_valid),
     .in_index  (6'(step_q - 7'd7)),
     .fraction  (fraction_q),
-    .taps      (window),
+    .taps      (window_q),
     .out_valid (tap_valid),
     .out_index (tap_index),
     .out_i     (tap_i),

@@ -13,8 +13,10 @@ module cirt_interpolator (
 
   logic signed [9:0]  coefficient [4];
   logic signed [9:0]  coefficient_q [4];
-  logic signed [21:0] product_i_q [4];
-  logic signed [21:0] product_q_q [4];
+  logic signed [21:0] product_i [4];
+  logic signed [21:0] product_q [4];
+  logic signed [22:0] pair_i_q [2];
+  logic signed [22:0] pair_q_q [2];
   logic               product_valid_q;
   logic [5:0]         product_index_q;
   logic signed [22:0] sum_i;
@@ -43,11 +45,18 @@ module cirt_interpolator (
     end
   end
 
-  // products
-  always_ff @(posedge clk) begin
+  // products, added in pairs in the same cycle to even out the two stages
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
-      product_i_q[j] <= $signed(taps[24*j+12 +: 12]) * coefficient_q[j];
-      product_q_q[j] <= $signed(taps[24*j +: 12]) * coefficient_q[j];
+      product_i[j] = $signed(taps[24*j+12 +: 12]) * coefficient_q[j];
+      product_q[j] = $signed(taps[24*j +: 12]) * coefficient_q[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      pair_i_q[h] <= 23'(product_i[2*h]) + 23'(product_i[2*h+1]);
+      pair_q_q[h] <= 23'(product_q[2*h]) + 23'(product_q[2*h+1]);
     end
     product_index_q <= in_index;
   end
@@ -63,8 +72,8 @@ module cirt_interpolator (
   end
 
   // sum, round and saturate
-  assign sum_i = 23'(product_i_q[0]) + 23'(product_i_q[1]) + 23'(product_i_q[2]) + 23'(product_i_q[3]);
-  assign sum_q = 23'(product_q_q[0]) + 23'(product_q_q[1]) + 23'(product_q_q[2]) + 23'(product_q_q[3]);
+  assign sum_i = pair_i_q[0] + pair_i_q[1];
+  assign sum_q = pair_q_q[0] + pair_q_q[1];
   assign rounded_i = 19'((sum_i + 23'sd8) >>> 4);
   assign rounded_q = 19'((sum_q + 23'sd8) >>> 4);
 

@@ -140,6 +140,7 @@ module cirt_tracker (
   logic [7:0] queue_seq [4];
   logic [15:0] queue_delay [4];
   logic [7:0] queue_shift [4];
+  logic       queue_entry_valid [4];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic       queue_full;
@@ -236,6 +237,8 @@ module cirt_tracker (
   logic        pred_reading;
   logic [1:0]  pred_read_index;
   logic        pred_blink_known;
+  logic        pred_entry_valid;
+  logic        pred_state_valid;
   logic        pred_same_blink;
   logic [7:0]  pred_time_high;
   logic [11:0] pred_time_step;
@@ -340,7 +343,7 @@ module cirt_tracker (
   always_comb begin
     if (pred_finish) begin
       shift_delay = pred_delay;
-    end else if (entry_delay_valid[pred_context_entry]) begin
+    end else if (pred_entry_valid) begin
       shift_delay = st_rdata[15:0];
     end else begin
       shift_delay = 16'sd0;
@@ -410,6 +413,14 @@ module cirt_tracker (
     end
   end
 
+  // valid flags of the predicted entry and tag, taken a cycle after the start; no update
+  // that could change them runs before the predict reads them, and the entry's flag
+  // holds until the window's own update
+  always_ff @(posedge clk) begin
+    pred_entry_valid <= entry_delay_valid[pred_context_entry];
+    pred_state_valid <= tag_state_valid[pred_context_tag];
+  end
+
   always_ff @(posedge clk) begin
     if (pred_start) begin
       pred_context_tag <= pred_tag;
@@ -424,11 +435,11 @@ module cirt_tracker (
     end
 
     if (read_return_pred_entry) begin
-      pred_delay <= entry_delay_valid[pred_context_entry] ? st_rdata[15:0] : 16'sd0;
+      pred_delay <= pred_entry_valid ? st_rdata[15:0] : 16'sd0;
     end
 
     if (read_return_pred_time) begin
-      pred_time_step <= tag_state_valid[pred_context_tag] ? time_step(step_difference) : 12'd0;
+      pred_time_step <= pred_state_valid ? time_step(step_difference) : 12'd0;
     end
 
     if (product_valid && (product_tag == PRODUCT_PRED)) begin
@@ -462,6 +473,7 @@ module cirt_tracker (
   logic p01_predicted_ready;
   logic x0_predicted_ready;
   logic p00_predicted_ready;
+  logic variance_ready;
   logic reciprocal_ready;
   logic gain0_ready;
   logic gain1_ready;
@@ -617,7 +629,7 @@ module cirt_tracker (
         step_c = 48'(state_p11);
       end
       STEP_SUM: begin
-        step_wait = !p00_predicted_ready;
+        step_wait = !variance_ready;
       end
       STEP_RECIPROCAL: begin
         step_wait = divide_busy || divide_done || (error_phase == ERROR_DIVIDE);
@@ -736,7 +748,7 @@ module cirt_tracker (
     end
   end
 
-  assign upd_finish = (step == STEP_WRITE_BLINK) && step_advance;
+  assign upd_finish = (step == STEP_WRITE_BLINK) && !pred_memory_request && st_gnt;
 
   // memory port
   // the first read of a predict is requested in the pred_start cycle, so st_req, st_we
@@ -767,7 +779,7 @@ module cirt_tracker (
       multiply_issue = 1'b1;
       multiply_tag = PRODUCT_PRED;
       multiply_b = 32'(pred_time_step);
-      if (tag_state_valid[pred_context_tag]) begin
+      if (pred_state_valid) begin
         multiply_a = 33'(signed'(st_rdata[63:32]));
         multiply_c = {{8{st_rdata[31]}}, st_rdata[31:0], 8'd128};
       end else begin
@@ -822,20 +834,20 @@ module cirt_tracker (
   assign difference_forward = {1'b0, mag_e} - {1'b0, mag_l};
   assign difference_backward = {1'b0, mag_l} - {1'b0, mag_e};
   assign difference_capped = difference_magnitude >= {error_power, 1'b0};
-  assign reciprocal_divide_start = (step == STEP_RECIPROCAL) && step_advance;
+  assign reciprocal_divide_start = (step == STEP_RECIPROCAL) && !divide_busy && !divide_done && (error_phase != ERROR_DIVIDE);
   assign error_decide = (error_phase == ERROR_WAIT) && (step != STEP_IDLE) && magnitude_valid;
   assign error_direct = power_zero || difference_zero || difference_capped;
   assign error_divide_start = error_decide && !error_direct && !divide_busy && !divide_done && !reciprocal_divide_start;
 
+  // an error division never starts in the reciprocal step, so the step alone picks the operands
   always_comb begin
-    if (reciprocal_divide_start) begin
-      divide_start = 1'b1;
+    divide_start = reciprocal_divide_start || error_divide_start;
+    if (step == STEP_RECIPROCAL) begin
       divide_remainder = 41'd8192;
       divide_divisor = 41'(normalized);
       divide_first_bit = 1'b0;
       divide_steps = 4'd9;
     end else begin
-      divide_start = error_divide_start;
       divide_remainder = difference_magnitude[41:1];
       divide_divisor = error_power;
       divide_first_bit = difference_magnitude[0];
@@ -843,17 +855,31 @@ module cirt_tracker (
     end
   end
 
-  // innovation variance, a value below one is taken as one, normalized in halving stages
+  // innovation variance, a value below one is taken as one, registered, then normalized
+  // in halving stages
   logic signed [32:0] variance_sum;
   logic signed [31:0] variance_saturated;
+  logic [31:0] variance;
   logic [31:0] variance_stage [6];
   logic [4:0]  variance_zeros;
 
   assign variance_sum = 33'(p00_predicted) + 33'(filter_r);
   assign variance_saturated = saturate_32(66'(variance_sum));
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      variance_ready <= 1'b0;
+    end else begin
+      variance_ready <= p00_predicted_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    variance <= (variance_saturated < 32'sd1) ? 32'd1 : variance_saturated;
+  end
+
   always_comb begin
-    variance_stage[0] = (variance_saturated < 32'sd1) ? 32'd1 : variance_saturated;
+    variance_stage[0] = variance;
     variance_zeros[4] = variance_stage[0][31:16] == '0;
     variance_stage[1] = variance_zeros[4] ? variance_stage[0] << 16 : variance_stage[0];
     variance_zeros[3] = variance_stage[1][31:24] == '0;
@@ -883,19 +909,21 @@ module cirt_tracker (
     end
   end
 
-  // one adder after the multiplier adds or subtracts the rounded product
+  // the rounded product and the value it joins are registered first, and the adder,
+  // saturation and clamp run in the next cycle
   logic signed [34:0] post_base;
   logic signed [31:0] post_term;
   logic               post_subtract;
-  logic [35:0]        post_sum;
-  logic signed [31:0] post_result;
-  logic signed [31:0] post_result_positive;
+  logic               post_needed;
 
   always_comb begin
     post_base = 35'(state_p01);
     post_term = product_round8;
     post_subtract = 1'b0;
+    post_needed = 1'b1;
     case (product_tag)
+      PRODUCT_T1: begin
+      end
       PRODUCT_X1_STEP: begin
         post_base = 35'(state_x0);
       end
@@ -926,12 +954,42 @@ module cirt_tracker (
         post_subtract = 1'b1;
       end
       default: begin
+        post_needed = 1'b0;
       end
     endcase
   end
 
+  logic               rounded_valid;
+  logic [3:0]         rounded_tag;
+  logic signed [34:0] rounded_base;
+  logic signed [31:0] rounded_term;
+  logic [34:0]        rounded_addend;
+  logic               rounded_subtract;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= product_valid && post_needed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      rounded_tag <= product_tag;
+      rounded_base <= post_base;
+      rounded_term <= post_term;
+      rounded_addend <= post_subtract ? ~35'(post_term) : 35'(post_term);
+      rounded_subtract <= post_subtract;
+    end
+  end
+
   // the extra low bit turns the inverted term into a subtraction
-  assign post_sum = {post_base, 1'b1} + {post_subtract ? ~35'(post_term) : 35'(post_term), post_subtract};
+  logic [35:0]        post_sum;
+  logic signed [31:0] post_result;
+  logic signed [31:0] post_result_positive;
+
+  assign post_sum = {rounded_base, 1'b1} + {rounded_addend, rounded_subtract};
   assign post_result = saturate_32(66'($signed(post_sum[35:1])));
   assign post_result_positive = post_result[31] ? 32'sd0 : post_result;
 
@@ -940,7 +998,7 @@ module cirt_tracker (
   logic signed [32:0] residual_round_sum;
   logic signed [23:0] delay_sum;
 
-  assign residual_sum = 33'(innovation) - 33'(product_round16);
+  assign residual_sum = 33'(innovation) - 33'(rounded_term);
   assign innovation_sum = 33'(measurement) - 33'(x0_predicted);
   assign residual_round_sum = 33'(residual) + 33'sd512;
   assign delay_sum = 24'(upd_context_delay) + 24'($signed(residual_round_sum[32:10]));
@@ -1058,11 +1116,18 @@ module cirt_tracker (
 
       if (product_valid) begin
         case (product_tag)
+          PRODUCT_K0: gain0_ready <= 1'b1;
+          PRODUCT_K1: gain1_ready <= 1'b1;
+          default: begin
+          end
+        endcase
+      end
+
+      if (rounded_valid) begin
+        case (rounded_tag)
           PRODUCT_T1: p01_predicted_ready <= 1'b1;
           PRODUCT_X1_STEP: x0_predicted_ready <= 1'b1;
           PRODUCT_T2: p00_predicted_ready <= 1'b1;
-          PRODUCT_K0: gain0_ready <= 1'b1;
-          PRODUCT_K1: gain1_ready <= 1'b1;
           PRODUCT_K0_Y: begin
             x0_new_ready <= 1'b1;
             residual_ready <= 1'b1;
@@ -1102,7 +1167,7 @@ module cirt_tracker (
       upd_context_delay <= queue_delay[queue_head];
       upd_context_shift <= {queue_shift[queue_head], 3'd0};
       upd_state_valid <= tag_state_valid[queue_tag[queue_head]];
-      upd_entry_valid <= entry_delay_valid[queue_entry[queue_head]];
+      upd_entry_valid <= queue_entry_valid[queue_head];
     end
 
     // filter state, or the initial state for a tag never updated
@@ -1132,13 +1197,20 @@ module cirt_tracker (
     // time update, then the new state over the old
     if (product_valid) begin
       case (product_tag)
-        PRODUCT_T1: p01_predicted <= post_result;
         PRODUCT_P00_NOISE: p00_noise <= product[33:0];
-        PRODUCT_X1_STEP: x0_predicted <= post_result;
         PRODUCT_P11_NOISE: p11_predicted <= saturate_32(product);
-        PRODUCT_T2: p00_predicted <= post_result;
         PRODUCT_K0: gain0 <= gain0_limited;
         PRODUCT_K1: gain1 <= saturate_32(66'(gain_product_shifted));
+        default: begin
+        end
+      endcase
+    end
+
+    if (rounded_valid) begin
+      case (rounded_tag)
+        PRODUCT_T1: p01_predicted <= post_result;
+        PRODUCT_X1_STEP: x0_predicted <= post_result;
+        PRODUCT_T2: p00_predicted <= post_result;
         PRODUCT_K0_Y: begin
           state_x0 <= post_result;
           residual <= saturate_32(66'(residual_sum));
@@ -1153,7 +1225,7 @@ module cirt_tracker (
     end
 
     // gain
-    if ((step == STEP_SUM) && p00_predicted_ready) begin
+    if ((step == STEP_SUM) && variance_ready) begin
       normalized <= variance_stage[5][31:16];
       gain_shift <= 5'd31 - variance_zeros;
     end
@@ -1237,6 +1309,7 @@ module cirt_tracker (
       queue_seq[queue_tail] <= pred_context_seq;
       queue_delay[queue_tail] <= shift_delay;
       queue_shift[queue_tail] <= shift_clamped[10:3];
+      queue_entry_valid[queue_tail] <= pred_entry_valid;
     end
   end
 
