@@ -17,6 +17,7 @@ global_connect
 
 # timing driven from the first run, on the functional constraints
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+place_dout_registers $dout_register_pattern
 estimate_parasitics -placement
 repair_design
 global_connect

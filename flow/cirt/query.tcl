@@ -74,3 +74,40 @@ proc scan_tails {} {
   }
   return $tails
 }
+
+# Each DOUT register and the cell that drives its D (the pair multiplexer) go to the middle of the macro pins
+# that feed them, in the channel between the pins, since the macro's clock-to-DOUT time leaves little more
+# than a multiplexer and a short wire before the register.
+proc place_dout_registers {pattern} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [plain_name $inst]] || [$inst findITerm D] eq "NULL"} continue
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set mux [$driver getInst]
+    if {[[$mux getMaster] isBlock]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$mux getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {[[[$source getInst] getMaster] isBlock] && [$source isOutputSignal]} {
+          set box [$source getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    foreach cell [list $mux $inst] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts "dout registers: $moved placed beside their macro pins"
+  return $moved
+}
