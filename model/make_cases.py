@@ -1,4 +1,5 @@
 import argparse
+import copy
 import math
 import os
 import random
@@ -81,10 +82,13 @@ class Scene:
         self.tags[5]["movement"] = -0.45
         self.tags[7]["movement"] = 0.55
 
-    def window(self, tag, anchor, blink, seq, label=None):
+    def window(self, tag, anchor, blink, seq, label=None, strength=1.0, variant=0):
         tag_params = self.tags[tag]
         anchor_params = tag_params["anchors"][anchor]
-        draw = random.Random("%s:%d:%d:%d" % (self.seed, tag, anchor, blink))
+        key = "%s:%d:%d:%d" % (self.seed, tag, anchor, blink)
+        if variant:
+            key += ":%d" % variant
+        draw = random.Random(key)
 
         interval = BLINK_TICKS * (1.0 + tag_params["ppm"] * 1e-6)
         timestamp = tag_params["start"] + int(blink * interval) + anchor_params["flight"]
@@ -94,6 +98,10 @@ class Scene:
         first += uniform(draw, -0.04, 0.04)
         carrier = unit_vector(draw)
         amplitude = anchor_params["amplitude"] * uniform(draw, 0.95, 1.05)
+        noise = 16.0
+        if strength != 1.0:
+            amplitude *= strength
+            noise *= strength
         paths = [(first, amplitude, carrier)]
         for delay, relative, phase in anchor_params["paths"]:
             wobble = unit_vector(draw)
@@ -116,8 +124,8 @@ class Scene:
         scale = min(1.0, 1900.0 / largest)
         taps = []
         for re, im in samples:
-            noise_re = 16.0 * (draw.random() + draw.random() - 1.0)
-            noise_im = 16.0 * (draw.random() + draw.random() - 1.0)
+            noise_re = noise * (draw.random() + draw.random() - 1.0)
+            noise_im = noise * (draw.random() + draw.random() - 1.0)
             taps.append((round(re * scale + noise_re), round(im * scale + noise_im)))
 
         upper = tuple(int(draw.random() * limit) for limit in (2048, 16384, 256, 256))
@@ -295,14 +303,101 @@ def plan_overflow():
     return plan, []
 
 
+def lone_tap(window, value):
+    # every tap zero except the last
+    window.taps = [(0, 0)] * (model.TAPS - 1) + [value]
+    return window
+
+
+def prompt_sums(engine, window):
+    # P, E and L of the window against the entry's current reference, as the engine will form them
+    probe = copy.deepcopy(engine)
+    probe.process(window)
+    step = probe.trace[-1]
+    reference = engine.reference.get(window.entry, [(0, 0)] * model.TAPS)
+    aligned = model.interpolate(window.taps, step["n"], step["f"])
+    return model.correlate(aligned, reference)
+
+
+def carry_into_bit_12(sums):
+    # the prompt magnitude's smaller part has bits 13 and 14 set and the larger part bit 11 clear, so the
+    # shifted terms carry into bit 12, and the delay error would change without that carry
+    (p_re, p_im), early, late = sums
+    larger = max(abs(p_re), abs(p_im))
+    smaller = min(abs(p_re), abs(p_im))
+    if smaller >> 13 & 3 != 3 or larger >> 11 & 1:
+        return False
+    mag_p = model.mag(p_re, p_im)
+    return model.delay_error(mag_p, model.mag(*early), model.mag(*late)) != \
+        model.delay_error(mag_p - 4096, model.mag(*early), model.mag(*late))
+
+
+def low_bit_of_prompt(sums):
+    # bit 5 of P.im is set and decides the delay error
+    (p_re, p_im), early, late = sums
+    if not p_im & 32:
+        return False
+    cleared = model.signed((p_im & (1 << 40) - 1) & ~32, 40)
+    mag_e = model.mag(*early)
+    mag_l = model.mag(*late)
+    return model.delay_error(model.mag(p_re, p_im), mag_e, mag_l) != \
+        model.delay_error(model.mag(p_re, cleared), mag_e, mag_l)
+
+
 def plan_ring():
-    # LEAK_SHIFT 2 and EDGE_RATIO 96, then two blinks of tag 24, all 8 reported
+    # LEAK_SHIFT 2, EDGE_RATIO 96, FILTER_R 256 and FILTER_Q0 65535, then
+    #   tag 24: two blinks of full-scale windows
+    #   tag 25: four blinks of weak windows (a few LSB), so the low bits of P, E and L reach the delay
+    #           error; later blinks are picked from noise variants to hit the prompt magnitude's carry
+    #           cases and a delay error decided by bit 5 of P.im
+    #   tag 26: four blinks of tap 63 alone, whose merged magnitude falls to just above the edge threshold
+    #   tag 27: four blinks about 2 s apart, where the large covariance drives the wide multiplier's
+    #           upper Booth digits
+    # all 44 reported
     plan = Plan("ring")
-    plan.register(model.REGISTER_LEAK_SHIFT, 2)
-    plan.register(model.REGISTER_EDGE_RATIO, 96)
+    config = model.Config()
+    for address, data in ((model.REGISTER_LEAK_SHIFT, 2), (model.REGISTER_EDGE_RATIO, 96),
+                          (model.REGISTER_FILTER_R, 256), (model.REGISTER_FILTER_Q0, 65535)):
+        plan.register(address, data)
+        config.write(address, data)
+    engine = model.Engine(config)
+
+    def add(window):
+        window.label = plan.count
+        plan.count += 1
+        plan.steps.append(("window", window, "reported", {}))
+        engine.process(window)
+
     for seq in (1, 2):
         for anchor in range(4):
-            plan.window(24, anchor, seq, seq)
+            add(plan.scene.window(24, anchor, seq, seq))
+
+    targets = [carry_into_bit_12, low_bit_of_prompt, carry_into_bit_12, low_bit_of_prompt]
+    for seq in range(1, 5):
+        for anchor in range(4):
+            window = plan.scene.window(25, anchor, seq, seq, strength=0.008)
+            if seq > 1 and targets:
+                for variant in range(1, 200):
+                    candidate = plan.scene.window(25, anchor, seq, seq, strength=0.008, variant=variant)
+                    if targets[0](prompt_sums(engine, candidate)):
+                        window = candidate
+                        targets.pop(0)
+                        break
+            add(window)
+    if targets:
+        raise SystemExit("ring: no weak window meets %s" % targets[0].__name__)
+
+    for seq in range(1, 5):
+        add(lone_tap(plan.scene.window(26, 1, seq, seq), (1, 0)))
+    edge, peak = engine.entry_edge[4 * 26 + 1]
+    if edge != 63 or (peak & ~8) >= (peak * 96) >> 8:
+        raise SystemExit("ring: tap 63 is not within 8 of the edge threshold (edge %d, peak %d)" % (edge, peak))
+
+    for seq in range(1, 5):
+        for anchor in range(4):
+            window = plan.scene.window(27, anchor, seq, seq)
+            window.timestamp = (window.timestamp + (seq - 1) * 2000 * (1 << 26)) & model.TIME_MASK
+            add(window)
     return plan, []
 
 

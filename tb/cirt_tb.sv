@@ -127,7 +127,7 @@ module cirt_tb;
   real reset_release_time = 0.0;
   real reset_assert_time = 0.0;
 
-  // helpers
+  // common tasks
   function automatic string now_text();
     return $sformatf("%0.3f ns", $realtime);
   endfunction
@@ -158,6 +158,16 @@ module cirt_tb;
       fail($sformatf("%s: expected %h, got %h", label, expected, got));
   endfunction
 
+  function automatic logic [16:0] tap_magnitude(logic signed [15:0] re, logic signed [15:0] im);
+    logic [16:0] abs_re;
+    logic [16:0] abs_im;
+    abs_re = re < 0 ? 17'(-32'(re)) : 17'(re);
+    abs_im = im < 0 ? 17'(-32'(im)) : 17'(im);
+    if (abs_re >= abs_im)
+      return abs_re + (abs_im >> 2) + (abs_im >> 3);
+    return abs_im + (abs_re >> 2) + (abs_re >> 3);
+  endfunction
+
   function automatic int cycles_between(real from, real to);
     return $rtoi($ceil((to - from) / core_period - 0.001));
   endfunction
@@ -182,7 +192,7 @@ module cirt_tb;
       "latency": begin watchdog_us = 200.0; win_phase = 1.9; ring_phase = 8.4; input_delay = 5.6; end
       "blinks": begin watchdog_us = 400.0; win_phase = 5.2; ring_phase = 44.4; end
       "overflow": begin watchdog_us = 400.0; win_phase = 11.6; ring_phase = 73.3; input_delay = 4.4; end
-      "ring": begin watchdog_us = 1500.0; win_phase = 7.4; ring_phase = 12.9; end
+      "ring": begin watchdog_us = 4000.0; win_phase = 7.4; ring_phase = 12.9; end
       "mbist": begin watchdog_us = 900.0; win_phase = 2.6; ring_phase = 88.8; end
       "anchor": begin watchdog_us = 500.0; win_phase = 6.1; ring_phase = 35.0; input_delay = 1.5; end
       "idle": begin watchdog_us = 200.0; win_phase = 4.8; ring_phase = 50.5; end
@@ -787,6 +797,8 @@ module cirt_tb;
     int count;
     int le;
     int last_of_tag;
+    logic [16:0] peak;
+    logic [16:0] largest;
     logic [15:0] sequence_word;
     logic [15:0] time_word;
     bit idle_seen;
@@ -875,11 +887,22 @@ module cirt_tb;
     check_value("entry row leading edge", row[37:32], le);
     if (row[54:38] == 17'd0)
       fail("entry row peak is 0 after a merge");
+    peak = row[54:38];
 
     // merged reference word 8 (taps 16 and 17) of that entry
     memory_read(MEMORY_REF0, 4 * entry + 1, row);
     if (row == 64'd0)
       fail($sformatf("reference word 8 of entry %0d is 0 after its merges", entry));
+
+    // the entry row's peak is the largest tap magnitude of the merged reference
+    largest = 17'd0;
+    for (int w = 0; w < 32; w++) begin
+      memory_read(MEMORY_REF0 + w % 8, 4 * entry + w / 8, row);
+      for (int t = 0; t < 2; t++)
+        if (tap_magnitude(row[63 - 32 * t -: 16], row[47 - 32 * t -: 16]) > largest)
+          largest = tap_magnitude(row[63 - 32 * t -: 16], row[47 - 32 * t -: 16]);
+    end
+    check_value("entry row peak against the merged reference", peak, largest);
 
     // last update time and blink in the tag rows
     tag = window_tag(last_window);
