@@ -88,14 +88,16 @@ First review
        multiplexer, 1.5 to 2 mm of wire and the bank select, which need 1.55 to 1.78 ns at the slow corner.
      - Every DOUT bus is registered in the channel beside the macro pins, after its pair multiplexer, and the pass
        budgets include that cycle.
-     - placed slow-corner timing with the worst DOUT path per macro
+     - placed slow-corner timing with the worst DOUT path per macro (run P6: worst +0.012 ns, after the registers
+       and multiplexers were placed beside the pins)
    * - DR-10
      - medium
      - Two 784.5 um macro columns, a 400 um central column and two 50 um edge channels need 2,069 um in a 2,044 um
        core, and the stack left 36 um vertically for keep-outs.
-     - The edge strips are 30 um, the central column takes the remaining width (about 415 um), and the floorplan
-       script derives the outline from the macro stack with its keep-outs.
-     - the floorplan check in CI and the utilization figure at placement
+     - The edge strips are 30 um, the central column takes the remaining width, and the floorplan script derives
+       the outline from the macro stack with its keep-outs and the synthesized cell area. With the measured cell
+       area the central column is 869 um and the die 3,224 um square (run P6).
+     - the floorplan check in CI and the utilization figure at placement (51.6% in run P6)
 
 Two points were raised without a failing case of their own, and both are in the specification. In test mode every
 internal reset follows ``rst_n`` directly. The flops that are never gated are held under 5% of all flops, because

@@ -76,3 +76,14 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 115,606
      - 1.578
      - placement_repair.rst
+   * - P6
+     - db7a6ad
+     - placement with setup repair
+     - -0.523
+     - -0.555
+     - -1.314
+     - not routed
+     - not routed
+     - 112,873
+     - 1.557
+     - dout_placement.rst

@@ -13,13 +13,13 @@ and the whole sign-off run are the next work. The table gives each target agains
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
-| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.694 ns, TNS -76.2 ns at placement, before the clock tree (tracker and correlator paths being pipelined) | P5, 3b7944b |
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.523 ns, TNS -0.555 ns at placement, before the clock tree; one path inside the tracker's multiplier misses | P6, db7a6ad |
 | Hold at the fast corner | not yet timed on a built tree | |
-| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P5, 3b7944b |
-| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P5, 3b7944b |
-| 55 pads on the stated sides | 55 pads placed, floorplan check passes | P5, 3b7944b |
-| Core utilization 53% | 52.0% | P5, 3b7944b |
-| About 32,000 placed instances (estimate) | 115,606 placed, 87,946 synthesized; the datapath at one tap per cycle needs far more than the estimate (runs/first_placement.rst) | P5, 3b7944b |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P6, db7a6ad |
+| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P6, db7a6ad |
+| 55 pads on the stated sides | 55 pads placed, floorplan check passes | P6, db7a6ad |
+| Core utilization 53% | 51.6% | P6, db7a6ad |
+| About 32,000 placed instances (estimate) | 112,873 placed; the datapath at one tap per cycle needs far more than the estimate (runs/first_placement.rst) | P6, db7a6ad |
 | Throughput: one update per 72 cycles | 72 cycles (bench capacity run) | bench on the RTL, 1863bae |
 | Latency at most 200 core cycles, pad to pad | 192 cycles (bench latency run, RTL) | bench on the RTL, 1863bae |
 | Static IR drop within 2% per rail at 1.25 times full load | not run | |
