@@ -15,9 +15,9 @@ and the whole sign-off run are the next work. The table gives each target agains
 |---|---|---|
 | Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.523 ns, TNS -0.555 ns at placement, before the clock tree; one path inside the tracker's multiplier misses | P6, db7a6ad |
 | Hold at the fast corner | not yet timed on a built tree | |
-| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P6, db7a6ad |
-| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P6, db7a6ad |
-| 55 pads on the stated sides | 55 pads placed, floorplan check passes | P6, db7a6ad |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P3, 43deead |
+| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P3, 43deead |
+| 55 pads on the stated sides | 55 pads placed, floorplan check passes | P3, 43deead |
 | Core utilization 53% | 51.6% | P6, db7a6ad |
 | About 32,000 placed instances (estimate) | 112,873 placed; the datapath at one tap per cycle needs far more than the estimate (runs/first_placement.rst) | P6, db7a6ad |
 | Throughput: one update per 72 cycles | 72 cycles (bench capacity run) | bench on the RTL, 1863bae |
