@@ -149,6 +149,16 @@ module cirt_wide_multiplier (
   end
 
   // final carry-propagate add
+  // The upper half is added for both carries and selected by the lower half's carry, because mapping
+  // turned the plain 66-bit add into a carry chain that missed the period once placed.
+  logic [33:0] low_sum;
+  logic [32:0] high_sum_carry0;
+  logic [32:0] high_sum_carry1;
+
+  assign low_sum = {1'b0, tree_sum[32:0]} + {1'b0, tree_carry[32:0]};
+  assign high_sum_carry0 = tree_sum[65:33] + tree_carry[65:33];
+  assign high_sum_carry1 = tree_sum[65:33] + tree_carry[65:33] + 33'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -160,7 +170,7 @@ module cirt_wide_multiplier (
   always_ff @(posedge clk) begin
     if (tree_valid) begin
       result_tag <= tree_tag;
-      product <= tree_sum + tree_carry;
+      product <= {low_sum[33] ? high_sum_carry1 : high_sum_carry0, low_sum[32:0]};
     end
   end
 
