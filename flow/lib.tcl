@@ -160,3 +160,33 @@ proc report_dout_paths {file} {
   }
   close $channel
 }
+
+# Setup repair can string dozens of rebuffer cells in series on one path and leave it worse than before.
+# Chains of four or more such cells are taken out again.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while 1 {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+      lappend chain [lindex $loads 0]
+    }
+    if {[llength $chain] >= 4} {
+      lappend chained {*}[lmap member $chain {$member getName}]
+    }
+  }
+  puts "rebuffer cells in chains: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}

@@ -32,9 +32,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 check_placement -verbose
 
-# setup repair at the slow corner, then legal again
+# setup repair at the slow corner, then a second pass by sizing alone once the buffer chains that the
+# first pass strung are gone, then legal again
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -skip_buffering
 detailed_placement
 check_placement -verbose
 
