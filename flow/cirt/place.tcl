@@ -40,6 +40,7 @@ remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -skip_buffering
 detailed_placement
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
