@@ -87,3 +87,25 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 112,873
      - 1.557
      - dout_placement.rst
+   * - P7
+     - 856d323
+     - placement with setup repair
+     - -0.848
+     - -11.27
+     - -1.385
+     - not routed
+     - not routed
+     - 112,739
+     - 1.556
+     - rebuffer_chains.rst
+   * - P8
+     - 0dec8b9
+     - placement with setup repair
+     - -0.010
+     - -0.011
+     - -1.385
+     - not routed
+     - not routed
+     - 112,616
+     - 1.555
+     - rebuffer_chains.rst
