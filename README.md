@@ -15,8 +15,8 @@ within 10 ps; clock tree, routing, GDS and the whole sign-off run are the next w
 |---|---|---|
 | Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.010 ns, TNS -0.011 ns at placement, ideal clocks, before the clock tree | P8, 0dec8b9 |
 | Hold at the fast corner | not yet timed on a built tree | |
-| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained (early sign-off passes the port budgets in all modes); not yet timed after the tree | P3, 43deead |
-| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P3, 43deead |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained; early sign-off passes sdc (34 of 34), constrained (26 of 26) and exceptions in all modes; not yet timed after the tree | P8, 0dec8b9 |
+| Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P8, 0dec8b9 |
 | 55 pads on the stated sides | 55 pads placed; the floorplan and scan check passes 13 of 13 | P8, 0dec8b9 |
 | Core utilization 53% | 51.6% | P8, 0dec8b9 |
 | About 32,000 placed instances (estimate) | 112,616 placed; the datapath at one tap per cycle needs far more than the estimate (runs/first_placement.rst) | P8, 0dec8b9 |
