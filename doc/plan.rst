@@ -462,7 +462,8 @@ committed, so the prediction follows the last word.
      - 190
 
 The budget leaves 10 cycles of margin. The latency run of the testbench measures the figure after ``rst_n`` and
-after ``engine_reset``. The first window after a reset needs no memory clear, because invalid state reads as its
+after ``engine_reset``, and gives 192 cycles on the RTL (the larger of the two cases, counted to the edge that
+puts byte 0 on the pads and rounded up to whole core cycles), two more than the table's sum. The first window after a reset needs no memory clear, because invalid state reads as its
 initial value.
 
 
