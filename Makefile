@@ -39,7 +39,8 @@ $(eval $(call inputs,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOW_SDC) $(BLOCK)
 $(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/scan.tcl $(BLOCK)/place.tcl))
 $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clock.tcl))
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/hold.tcl))
-$(eval $(call inputs,route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl))
+$(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/global_route.tcl))
+$(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl))
 $(eval $(call inputs,finish,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl))
 $(eval $(call inputs,eco,$(BUILD)/6_final.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/eco.tcl))
 
@@ -58,6 +59,12 @@ $(BUILD)/4_cts.odb: $(BUILD)/inputs/cts.sha
 $(BUILD)/4_hold.odb: $(BUILD)/inputs/hold.sha
 	$(OPENROAD) $(BLOCK)/hold.tcl > $(BUILD)/logs/4_hold.log 2>&1 || (tail -20 $(BUILD)/logs/4_hold.log; exit 1)
 
+# global route is its own stage, so that overflow and setup are judged before the long detailed route
+.PHONY: global-route
+global-route: $(BUILD)/5_grt.odb
+$(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
+	$(OPENROAD) $(BLOCK)/global_route.tcl > $(BUILD)/logs/5_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt.log; exit 1)
+
 $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
 	$(OPENROAD) $(BLOCK)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 
@@ -68,18 +75,31 @@ $(BUILD)/7_eco.odb: $(BUILD)/inputs/eco.sha
 	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -20 $(BUILD)/logs/7_eco.log; exit 1)
 
 # GDS: the kit's cells, pads and SRAMs streamed in under the routed DEF, with a run-time copy of the
-# KLayout technology whose LEF paths count from the DEF's folder
+# KLayout technology whose LEF paths count from the DEF's folder. Then the device fill around the cells,
+# the seal ring and the kit's metal fill, which fills only inside a seal ring. The seal ring's PCell takes
+# its width along y, so the die's height is passed as its width.
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+
+# the SRAM LEFs name bit-cell leaves that the kit ships without a layout
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BLOCK)/fill.py
 	@mkdir -p $(BUILD)/kit
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
 	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/sg13g2_io.lef $(KIT)/lef/bondpad_70x70.lef \
 	  $(foreach m,$(SRAMS),$(KIT)/lef/$(m).lef) --reference-dir $(BUILD) --map-files $(KIT)/sg13g2.map
-	klayout -zz -rd design_name=cirt_chip -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=cirt_chip -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/sg13g2_io.gds $(KIT)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/gds/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map=$(KIT)/sg13g2.map \
+	  -rd seal_file="" -rd out_file=$(BUILD)/6_final_cells.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map=$(KIT)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+	klayout -zz -r $(BLOCK)/fill.py -rd input=$(BUILD)/6_final_cells.gds -rd output=$(BUILD)/6_final_device_fill.gds >> $(BUILD)/logs/6_gds.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  $$(awk '/^DIEAREA/ {printf "-rd width=%g -rd height=%g", ($$8 - $$4) / 1000, ($$7 - $$3) / 1000}' $(BUILD)/6_final.def) \
+	  -rd input=$(BUILD)/6_final_device_fill.gds -rd output=$(BUILD)/6_final_seal.gds >> $(BUILD)/logs/6_gds.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$(BUILD)/6_final_metal_fill.gds $(BUILD)/6_final_seal.gds >> $(BUILD)/logs/6_gds.log 2>&1
+	mv $(BUILD)/6_final_metal_fill.gds $@
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb
@@ -98,8 +118,8 @@ picture: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/picture.py $(BUILD)/reports/3_place.boxes $(BUILD)/reports/3_place.png
 
-signoff: $(BUILD)/6_final.odb
-	signoff run signoff/cirt.toml --out build/signoff
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/cirt.toml -j $(FLOW_THREADS) --out build/signoff
 
 clean:
 	rm -rf $(BUILD)

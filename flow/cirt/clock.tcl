@@ -55,8 +55,10 @@ proc is_gate {inst} {
   return [string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]
 }
 
+# tree buffers, and the delay cells that the balance below adds
 proc is_tree_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
 }
 
 proc output_net {inst} {
@@ -262,7 +264,7 @@ puts "clock delay cells $delay_count"
 
 # Each SRAM joins the ungated register tree where the tree's latency is the flops' mean less a little, since
 # its read path binds and its inputs have time to spare. Nearby tree nets with room for two pins are preferred.
-set sram_lead 0.3
+set sram_advance 0.3
 set flop_mean [mean_arrival [flops_below $root_net]]
 set candidates {}
 foreach net [$block getNets] {
@@ -282,7 +284,7 @@ foreach inst [$block getInsts] {
   foreach candidate $candidates {
     lassign $candidate net time cx cy
     if {$time eq "" || [sink_count $net] > 6} continue
-    set cost [expr {abs($time - ($flop_mean - $sram_lead)) + 0.2e-3 * (abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+    set cost [expr {abs($time - ($flop_mean - $sram_advance)) + 0.2e-3 * (abs($cx - $x) + abs($cy - $y)) / 1000.0}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost

@@ -2,9 +2,10 @@ source [file join $::env(FLOW_DIR) lib.tcl]
 load_stage 6_final
 
 # one repair round on the routed database, with sign-off's parasitics where they are given
+# (ECO_SPEF is its parasitics folder, one file a corner under the kit's corner name)
 if {[info exists ::env(ECO_SPEF)]} {
   foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
+    read_spef -corner $corner $::env(ECO_SPEF)/[lindex $corner_suffix($corner) 0].spef
   }
 } else {
   estimate_parasitics -global_routing

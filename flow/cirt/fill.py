@@ -2,8 +2,8 @@ import pya
 
 # Device fill for the density rules, drawn as plain shapes in the top cell wherever no cell stands: the
 # pad ring, the core ring and the macro halos. The kit's own Activ and GatPoly fill flattens every cell
-# and takes hours on this die. Each tile holds one Activ square and one GatPoly bar 1.3 um apart, which
-# keeps the fill rules' spacings (AFil.c, GFil.d) inside and between tiles.
+# and does not finish in half an hour on this die. Each tile holds one Activ square and one GatPoly bar
+# 1.3 um apart, which keeps the fill rules' spacings (AFil.c, GFil.d) inside and between tiles.
 
 layout = pya.Layout()
 layout.read(input)
