@@ -109,3 +109,25 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 112,616
      - 1.555
      - rebuffer_chains.rst
+   * - B5
+     - b1af964 (scripts), on P5's placement
+     - routed, finished, GDS
+     - -0.851 (routed estimate)
+     - -166.7
+     - -0.184 (fast)
+     - 0
+     - 0 router violations; 10 antenna nets
+     - 123,506
+     - not recorded
+     - clock_tree_and_route.rst
+   * - G8
+     - b1af964 (scripts), on P8's placement
+     - global route
+     - -0.290 (routed estimate)
+     - -2.845
+     - +0.047 (fast, after the hold stage)
+     - 0
+     - not routed
+     - 120,186
+     - 1.750
+     - clock_tree_and_route.rst
