@@ -9,12 +9,15 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 ![Placed layout](runs/layout.png)
 
 The design is not signed off. The trial netlist is placed on its designed floorplan and meets setup there
-within 10 ps; clock tree, routing, GDS and the whole sign-off run are the next work. The table gives each target against the latest measured figure.
+within 10 ps (run P8). The back-end stages exist: a balanced clock tree, hold repair, global route, route,
+finish and a GDS with device fill, seal ring and metal fill. An earlier placement was routed to 0 router
+violations (B5) and run through most of the sign-off checks as a trial (runs/trial_signoff.rst); P8 has reached
+global route with no overflow (G8). A routed, signed-off P8 is the next work. The table gives each target against the latest measured figure.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
 | Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.010 ns, TNS -0.011 ns at placement, ideal clocks, before the clock tree | P8, 0dec8b9 |
-| Hold at the fast corner | not yet timed on a built tree | |
+| Hold at the fast corner | +0.047 ns after the hold stage; -0.664 ns at the slow corner after global route's setup repair | G8, b1af964 |
 | Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained; early sign-off passes sdc (34 of 34), constrained (26 of 26) and exceptions in all modes; not yet timed after the tree | P8, 0dec8b9 |
 | Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P8, 0dec8b9 |
 | 55 pads on the stated sides | 55 pads placed; the floorplan and scan check passes 13 of 13 | P8, 0dec8b9 |
@@ -27,7 +30,7 @@ within 10 ps; clock tree, routing, GDS and the whole sign-off run are the next w
 | One anchor at most 40% of full-load core power | not run | |
 | At least 90% of flops behind clock gates | not measured | |
 | MBIST over all eleven SRAMs | a DOUT bit stuck on each memory in turn is flagged for that memory alone (RTL) | checks/mbist, 856d323 |
-| DRC and LVS clean, GDS with seal ring and fill | not run | |
+| DRC and LVS clean, GDS with seal ring and fill | not run on P8; a trial GDS fails the kit's Activ and GatPoly density minimums (runs/clock_tree_and_route.rst) | B5 |
 
 What is closed and what is open is kept in `signoff/pending` (items of the sign-off command) and in the run
 records under `runs/`.
