@@ -69,6 +69,17 @@ Clock tree and global route of P8's placement, G8
    Total          5064952        924248           18.24%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 8688024 um
 
-With no overflow and setup 0.29 ns short on the global-route estimate, detailed routing of G8 was started. Its
-result, the hold misses that the setup repair at global route brought back, and the density question are the
-next work.
+With no overflow and setup 0.29 ns short on the global-route estimate, detailed routing of G8 was started (R8).
+It converged to 0 router violations, and the second diode round left 8 antenna nets:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 6719166 um.
+   Total number of vias = 758141.
+   [INFO ANT-0002] Found 8 net violations.
+
+   stage 5_route   setup_wns_ns -0.240   setup_tns_ns -1.886   hold_wns_ns -0.958 (slow)   cells 120315
+
+Finish, GDS, the antenna and hold ECO, the density question and the whole sign-off run on R8 are the next work.

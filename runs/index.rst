@@ -131,3 +131,14 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 120,186
      - 1.750
      - clock_tree_and_route.rst
+   * - R8
+     - b1af964 (scripts), on P8's placement
+     - routed
+     - -0.240 (routed estimate)
+     - -1.886
+     - -0.958 (slow)
+     - 0
+     - 0 router violations; 8 antenna nets
+     - 120,315
+     - 1.751
+     - clock_tree_and_route.rst

@@ -11,12 +11,13 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 The design is not signed off. The trial netlist is placed on its designed floorplan and meets setup there
 within 10 ps (run P8). The back-end stages exist: a balanced clock tree, hold repair, global route, route,
 finish and a GDS with device fill, seal ring and metal fill. An earlier placement was routed to 0 router
-violations (B5) and run through most of the sign-off checks as a trial (runs/trial_signoff.rst); P8 has reached
-global route with no overflow (G8). A routed, signed-off P8 is the next work. The table gives each target against the latest measured figure.
+violations (B5) and run through most of the sign-off checks as a trial (runs/trial_signoff.rst). P8 is routed
+with 0 router violations, setup -0.240 ns on the routed estimate and 8 antenna nets (R8); its finish, GDS, ECO
+and sign-off are the next work. The table gives each target against the latest measured figure.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
-| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.010 ns, TNS -0.011 ns at placement, ideal clocks, before the clock tree | P8, 0dec8b9 |
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.010 ns, TNS -0.011 ns at placement with ideal clocks (P8, 0dec8b9); -0.240 ns, TNS -1.886 ns routed, on the global-route parasitic estimate (R8, b1af964) | P8, R8 |
 | Hold at the fast corner | +0.047 ns after the hold stage; -0.664 ns at the slow corner after global route's setup repair | G8, b1af964 |
 | Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained; early sign-off passes sdc (34 of 34), constrained (26 of 26) and exceptions in all modes; not yet timed after the tree | P8, 0dec8b9 |
 | Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P8, 0dec8b9 |
