@@ -18,7 +18,7 @@ and sign-off are the next work. The table gives each target against the latest m
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
 | Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS -0.010 ns, TNS -0.011 ns at placement with ideal clocks (P8, 0dec8b9); -0.240 ns, TNS -1.886 ns routed, on the global-route parasitic estimate (R8, b1af964) | P8, R8 |
-| Hold at the fast corner | +0.047 ns after the hold stage; -0.664 ns at the slow corner after global route's setup repair | G8, b1af964 |
+| Hold at the fast corner | +0.047 ns after the hold stage (G8); the setup repair at global route brought misses back, -0.958 ns at the slow corner once routed (R8); the ECO round is open | G8, R8, b1af964 |
 | Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | constrained; early sign-off passes sdc (34 of 34), constrained (26 of 26) and exceptions in all modes; not yet timed after the tree | P8, 0dec8b9 |
 | Modes func, shift (25 MHz), mbist | one SDC each; early sign-off passes lock, sdc, constrained and exceptions in all three | P8, 0dec8b9 |
 | 55 pads on the stated sides | 55 pads placed; the floorplan and scan check passes 13 of 13 | P8, 0dec8b9 |
