@@ -132,3 +132,9 @@ max = 72
 [[goal]]
 figure = "bench_latency_cycles"
 max = 200
+
+# outline at RTL freeze: 53% core utilization of the frozen RTL's cells and the eleven SRAMs gives a core of
+# 2,469.60 x 2,472.12 um in a die of 3,195.36 x 3,197.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 10220000
