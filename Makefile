@@ -38,9 +38,9 @@ $(eval $(call inputs,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOW_SDC) $(BLOCK)
 $(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/scan.tcl $(BLOCK)/place.tcl))
 $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clock.tcl))
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/hold.tcl))
-$(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
-$(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl))
-$(eval $(call inputs,finish,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl))
+$(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
+$(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,finish,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
 
 $(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
 	yosys -q -c $(BLOCK)/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
@@ -72,7 +72,9 @@ $(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
 	$(OPENROAD) $(BLOCK)/global_route.tcl > $(BUILD)/logs/5_grt_setup.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_setup.log; exit 1)
 	HOLD_FROM=5_grt_setup HOLD_TO=5_grt_func HOLD_CORNER=both HOLD_SCOPE=core \
 	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt_func.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_func.log; exit 1)
-	HOLD_FROM=5_grt_func HOLD_TO=5_grt HOLD_CORNER=fast HOLD_SCOPE=report \
+	HOLD_FROM=5_grt_func HOLD_TO=5_grt_shift HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.2 FLOW_SDC=sdc/shift.sdc \
+	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt_shift.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_shift.log; exit 1)
+	HOLD_FROM=5_grt_shift HOLD_TO=5_grt HOLD_CORNER=fast HOLD_SCOPE=report \
 	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt.log; exit 1)
 
 $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
@@ -112,6 +114,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BLOCK)/fill.py $(BLOCK)/metal_fill.
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
 	  -rd no_activ -rd no_metal -rd output_file=$(BUILD)/6_final_top_fill.gds $(BUILD)/6_final_metal_fill.gds >> $(BUILD)/logs/6_gds.log 2>&1
 	mv $(BUILD)/6_final_top_fill.gds $@
+
+# timing of the final database in each mode at each corner, one session apiece, on the finish stage's
+# extracted parasitics; the first line of each report gives WNS, TNS and the slew and capacitance misses
+.PHONY: timing
+timing: $(BUILD)/6_final.odb
+	@status=0; for mode in func shift mbist; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) $(BLOCK)/timing.tcl > $(BUILD)/logs/6_timing_$${mode}_$$corner.log 2>&1 || \
+	    { tail -5 $(BUILD)/logs/6_timing_$${mode}_$$corner.log; status=1; }; \
+	  head -1 $(BUILD)/reports/6_timing_$${mode}_$$corner.txt 2>/dev/null || status=1; \
+	done; done; exit $$status
 
 # hand-off views: GDS, abstract LEF, Liberty at the three corners, netlist, SPEF and one SDC a mode
 VIEWS := build/views
@@ -161,7 +173,7 @@ checks: $(BUILD)/6_final.odb
 
 # the sign-off command on the finished level, then the project's own checks
 signoff: $(BUILD)/6_final.gds
-	status=0; signoff run signoff/cirt.toml -j $(FLOW_THREADS) --out build/signoff || status=1; \
+	status=0; signoff run signoff/cirt.toml -D flow=$(BUILD) -j $(FLOW_THREADS) --out build/signoff || status=1; \
 	$(MAKE) checks || status=1; exit $$status
 
 clean:

@@ -5,12 +5,14 @@ design = "design.json"
 patience = 4
 
 [vars]
-odb = "build/flow/6_final.odb"
+# the flow's build folder (the Makefile's FLOW_BUILD), so that a run in another folder can be judged with -D flow=FOLDER
+flow = "build/flow"
+odb = "$flow/6_final.odb"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$flow/1_synth.v"
 odb = "$odb"
-gds = "build/flow/6_final.gds"
+gds = "$flow/6_final.gds"
 
 # modes
 [[mode]]

@@ -16,6 +16,10 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_sdc $build/6_final.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
+# parasitics at maximum RC for the slow corner and minimum RC for the fast one, from a separate process
+# (flow/cirt/extract.tcl), for this report, the timing reports of each mode and the hand-off views
+set ::env(EXTRACT_DB) $build/6_final.odb
+set ::env(EXTRACT_SPEF) $build/6_final
+exec openroad -exit -no_init -threads $threads [file join $block_dir extract.tcl] > $build/logs/6_final_extract.log 2>@1
+read_spef $build/6_final.slow.spef
 report_stage 6_final

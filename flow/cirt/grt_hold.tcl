@@ -14,7 +14,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set report_clocks [get_clocks -quiet clk_rpt]
-if {$::env(HOLD_SCOPE) eq "report"} {
+if {![llength $report_clocks]} {
+  # the shift constraints have no report clock
+} elseif {$::env(HOLD_SCOPE) eq "report"} {
   set other_clocks [get_clocks {clk_core win_clk ring_clk}]
   set_false_path -hold -from $other_clocks -to $other_clocks
 } else {
@@ -27,7 +29,7 @@ if {$::env(HOLD_SCOPE) eq "report"} {
 
 global_route -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.08}]
 detailed_placement
 check_placement -verbose
 
