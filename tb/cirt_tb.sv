@@ -520,9 +520,12 @@ module cirt_tb;
   endtask
 
   // vectors
+  // a load replaces every earlier word and line, since $readmemh leaves the rows past the file unchanged
   task automatic load_windows(string name);
     string path;
     path = {"tests/cases/", name, ".win.hex"};
+    for (int i = 0; i < MAX_WORDS; i++)
+      window_words[i] = 17'h10000;
     $readmemh(path, window_words);
     word_total = 0;
     while (word_total < MAX_WORDS && window_words[word_total][16] == 1'b0)
@@ -535,7 +538,12 @@ module cirt_tb;
   task automatic load_reports(string name);
     string path;
     path = {"tests/cases/", name, ".rpt.hex"};
+    for (int i = 0; i < MAX_REPORTS; i++) begin
+      expected_reports[i] = 65'h1_0000_0000_0000_0000;
+      expected_optional[i] = 1'b0;
+    end
     $readmemh(path, expected_reports);
+    expected_next = 0;
     expected_total = 0;
     while (expected_total < MAX_REPORTS && expected_reports[expected_total][64] == 1'b0)
       expected_total++;
@@ -557,6 +565,24 @@ module cirt_tb;
       configuration_total++;
     if (configuration_total == 0)
       fail($sformatf("%s holds no register writes", path));
+  endtask
+
+  // rst_n falls half a core cycle after the given byte of the next report and is held for four ring cycles
+  task automatic cut_report(int bytes);
+    int seen;
+    real deadline;
+    seen = 0;
+    deadline = $realtime + 10000.0;
+    while (seen < bytes && $realtime < deadline) begin
+      @(posedge rpt_clk);
+      if (rpt_valid === 1'b1)
+        seen++;
+    end
+    if (seen < bytes)
+      fail($sformatf("no report to cut: %0d bytes seen", seen));
+    #(0.5 * core_period);
+    rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
   endtask
 
   // reset
@@ -1018,7 +1044,7 @@ module cirt_tb;
     check_final_status();
   endtask
 
-  // port_reset in mid-window, then rst_n in mid-traffic
+  // port_reset in mid-window, rst_n in mid-traffic, then rst_n in the middle of a report
   task automatic run_resets();
     int responses;
     load_windows("resets");
@@ -1076,6 +1102,27 @@ module cirt_tb;
     check_all_expected();
     check_counters(4, 4, 0, 0);
     check_register("CONTROL after rst_n", REG_CONTROL, 32'hFFFF_FFFF, ENABLE);
+    check_final_status();
+
+    // rst_n after the third byte of a report, then the same window from the initial state
+    load_windows("latency");
+    load_reports("latency");
+
+    // only line 0, the window's report from the initial state
+    expected_total = 1;
+    align_drive(1'b0);
+    idle_words(4, 1'b0);
+    send_windows(0, 1, 0);
+    cut_report(3);
+    release_reset();
+    @(posedge win_clk);
+    @(posedge win_clk);
+    #(input_delay);
+    send_windows(0, 1, 0);
+    wait_expected(0, 10.0);
+    quiet_time(2.0);
+    check_all_expected();
+    check_counters(1, 1, 0, 0);
     check_final_status();
   endtask
 
