@@ -11,7 +11,7 @@ register defaults and read-back, the state fields that a report or a ring read r
 Report cut by rst_n
 -------------------
 
-Run on the working tree after 87e9396 with ``signoff run signoff/cirt.toml --only bench,coverage,mutants -j 2``.
+Run on the bench of commit 027c6cb (run before it was committed) with ``signoff run signoff/cirt.toml --only bench,coverage,mutants -j 2``.
 A first run with the bench of 87e9396 repeated 25 of 30, with the survivors numbered 17, 19, 20, 24 and 29 in the
 current draw. No run had asserted ``rst_n`` while a report was on the port, although CIRT Ports and Registers,
 Resets, says that the report being sent is cut when ``rst_n`` falls and that ``rpt_valid`` is low while ``rst_n``
