@@ -3,6 +3,33 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
+
+# The flow's databases carry the layer resistances of the kit's setRC.tcl, which are fitted for timing
+# estimates on signal wires: Metal1 at 1.37 ohm a square against the technology LEF's 0.135, Metal2 at
+# 0.51 against 0.103, and vias at 2 ohms against 20. The cell rails on Metal1 then read about ten times too
+# resistive, so every layer and cut gets the LEF's value back before the grid is solved.
+set lef [open $kit/lef/sg13g2_tech.lef]
+set layer ""
+set restored 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    continue
+  }
+  if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set found [$tech findLayer $layer]
+    if {$found ne "NULL"} {
+      $found setResistance $ohms
+      puts "resistance $layer $ohms"
+      incr restored
+    }
+  } elseif {[regexp {^\s*END\s+} $line]} {
+    set layer ""
+  }
+}
+close $lef
+if {$restored < 13} {
+  error "restored $restored layer resistances from the technology LEF, expected Metal1 to TopMetal2 and their cuts"
+}
 set feeds [dict create]
 foreach {net layer x y} $::env(POWER_IR_SOURCES) {
   dict lappend feeds $net [list $layer $x $y]
