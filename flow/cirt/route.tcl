@@ -84,56 +84,61 @@ set_false_path -hold -from [get_clocks clk_core] -to $report_clocks
 set_false_path -hold -from $report_clocks -to [get_clocks clk_core]
 set_false_path -setup -from $report_clocks
 
+# Two rounds: the first round's new nets are timed without wires (EST-0027), so their real load is only seen
+# on the second extraction. Run F4, with one round, ended at setup -0.906 ns and 117 slew misses, among them the
+# SRAMs' BIST write enables at 1.79 ns, where its extraction before the repair had read 1.00 ns.
 file delete $build/reports/5_route_eco.txt
-read_extracted 5_route_routed
-eco_figures "routed, extracted"
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_route_eco_electrical.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} \
-  > $build/reports/5_route_eco_setup.txt
+foreach round {1 2} {
+  read_extracted 5_route_eco$round
+  eco_figures "round $round, extracted"
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/5_route_eco${round}_electrical.txt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} \
+    > $build/reports/5_route_eco${round}_setup.txt
 
-# every cell's place and master before the repair, to find the nets whose pins it moves or changes
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+  # every cell's place and master before the repair, to find the nets whose pins it moves or changes
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
 
-# nets on new, moved or resized cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # nets on new, moved or resized cells lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "eco: [dict size $touched] nets on new, moved or resized cells, $destroyed wires removed"
+  global_route -end_incremental
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  antenna_rounds
 }
-puts "eco: [dict size $touched] nets on new, moved or resized cells, $destroyed wires removed"
-global_route -end_incremental
-filler_placement $filler_cells
-global_connect
-check_placement
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-antenna_rounds
 
 estimate_parasitics -global_routing
 report_stage 5_route
