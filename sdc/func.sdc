@@ -66,15 +66,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks win_clk] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks win_clk]
 
-# win_data[7:0] doubles as the eight scan inputs. In this mode it reaches clk_core registers only at the chains'
-# scan-data pins, which scan_en (held at 0) deselects, and at the scan tail registers, which reach the
-# report pads only in test mode, so no value crosses on these paths. They keep a bound, the shift clock's
-# 40 ns period, in place of one core period: the shift mode's hold needs about 3 ns of delay cells on them
-# against the core clock tree, and a core-period bound had setup repair at global route resize those cells
-# into buffers (shift hold at sign-off -1.583 ns on win_data[3] in run F1).
-set scan_inputs [get_ports {win_data[0] win_data[1] win_data[2] win_data[3] win_data[4] win_data[5] win_data[6] win_data[7]}]
-set_max_delay 40.0 -ignore_clock_latency -from $scan_inputs -to [get_clocks clk_core]
-
 # the two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks win_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks win_clk]
