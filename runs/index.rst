@@ -164,3 +164,36 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 128,257
      - 1.872
      - second_build.rst
+   * - F3
+     - a102f4c (RTL), 87e9396 (scripts to routing), 6642331 (finish)
+     - routed; sign-off slack, electrical, clocks and rtl
+     - -2.646 (sign-off and flow, slow)
+     - -80.8 (flow, slow)
+     - -0.251 (func, fast); -1.583 (shift, slow)
+     - 0
+     - 0 router violations; not judged
+     - 128,257
+     - 1.872
+     - timer_correlation.rst
+   * - F4
+     - a102f4c (RTL), 6642331 (scripts)
+     - routed with ECO, GDS, whole sign-off
+     - -0.906 (sign-off, slow; -2.254 with the constraints of ef0308e)
+     - -19.9 (sign-off, slow)
+     - -0.041 (func and shift, fast)
+     - 0
+     - router checker clean; DRC see timer_correlation.rst
+     - 129,186
+     - 1.885
+     - timer_correlation.rst
+   * - F5
+     - a102f4c (RTL), 9e1b515 (scripts)
+     - stopped in detailed routing (two ECO rounds not reached)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - timer_correlation.rst

@@ -85,3 +85,99 @@ repair at global route resized the four cells into ``buf_1`` to ``buf_8`` (F3: +
 -1.73 ns at 5_grt_func). Those paths carry no value in the functional mode (scan_en deselects the scan-data pins
 and test_mode keeps the tail registers off the pads), so ``sdc/func.sdc`` now bounds them at the shift clock's
 40 ns period, with its reason, and the global-route stage repairs shift hold as well.
+
+Run F4
+------
+
+F4 is the first build with the ECO in the route stage and the 40 ns bound on the scan inputs' functional paths.
+The ECO's first extraction read setup -2.171 ns, hold -0.220 ns and 357 slew and 77 capacitance misses
+(the flow's counts, pads' outside pins included); the repair then estimated -0.502 ns with its new nets timed
+without wires. After the reroute and three diode rounds (28, 4 and 1 nets) no antenna net was left.
+
+``signoff run signoff/cirt.toml --record`` ran whole on F4 with the scripts of 6642331:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, placement, antenna, equiv, crossings, coverage, grid,
+         parasitics, corners, macros, gatesim, exceptions, constrained, power, mutants, ir, lvs, goals
+   OPEN  electrical   slew/func/slow: 117 pins over; worst wire34008/A 3.751 ns (at most 2.507)
+   OPEN  slack        setup/func/slow: -0.9061 ns, u_core.u_correlator.aligned_q_q[10] to
+                      u_core.u_correlator.high_product_q[0][67]; 139 of 21211 endpoints miss
+   OPEN  clocks       slew/func/typ: 189.38 ps (at most 150), 4 of 9685 pins over
+   FAIL  sdc          limits/func: set_max_delay: 40 (at most 8.68)
+   FAIL  routing      top_layer: 35 nets above TopMetal1 (the bond pads); pending rules row matched nothing
+   OPEN  rtl          996 of 9129 registers' next states differ from the RTL
+   FAIL  drc          pending rule row matched nothing: the kit's decks report no marker outside the black boxes
+   FAIL  record       pending row matched nothing; 15 figures written
+   figures: power_mw=73.052 setup_slack_ns=-0.9061 hold_slack_ns=-0.041453 die_area_um2=1.0218e+07
+   SIGNOFF FAIL cirt (not signed off): 22 passed; failed: routing, drc, sdc, record; open: rtl, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F1 (sign-off)
+     - F4 (sign-off)
+   * - Setup, func, slow
+     - -2.646 ns, 299 endpoints
+     - -0.906 ns, 139 endpoints (u_correlator.aligned_q_q to the product registers)
+   * - Report port, slow
+     - -0.155 ns
+     - -0.302 ns (the ECO holds clk_rpt out of setup repair, since both corners are loaded)
+   * - Hold, func, fast
+     - -0.251 ns, 10 endpoints
+     - -0.041 ns, 1 endpoint
+   * - Hold, shift, slow
+     - -1.583 ns, 31 endpoints
+     - met
+   * - Slew misses, slow
+     - 338, worst 5.98 ns
+     - 117, worst 3.75 ns
+   * - Capacitance misses, slow
+     - 61, worst 676 fF
+     - 15, worst 387 fF
+   * - BIST enable slew, fast
+     - 0.571 ns
+     - 0.649 ns
+   * - Clock-pin slew, typical
+     - 8 pins, 179.84 ps
+     - 4 pins, 189.38 ps
+   * - Router checker (routing rules)
+     - 18,909 markers
+     - none
+   * - Mutants
+     - 25 of 30
+     - 26 of 30
+   * - Kit's DRC decks
+     - M2.d 95,161, M3.d 11,719, M4.d 3,610, M2.b 6, M2.a 2, fill off the 5 nm grid
+     - no marker outside the black boxes
+
+The router checker's minimum-area markers and the kit decks' M2.d to M4.d markers are gone with the finish stage
+that writes the database before extraction, and the off-grid fill with the fill that drops non-rectilinear
+pieces (both from F2). The drc, routing-rules and record items failed only on pending rows that no longer matched
+anything; those rows are removed. The figures that ``--record`` wrote rest on the withdrawn 40 ns bound and are
+not committed. The sdc item failed on the 40 ns bound, against the specification's 8.68 ns limit on set_max_delay,
+so the bound was withdrawn (ef0308e). Judged again with the committed constraints (``--only
+slack,sdc,constrained,exceptions``), F4 reads setup -2.254 ns at the slow corner on the scan inputs' functional
+paths (win_data[2] to a scan-data pin, 155 endpoints) and -0.283 ns at typical. The conflict is physical: the
+shift mode's 1.0 ns minimum input delay against a core clock tree of 3.4 to 4.4 ns at the slow corner needs about
+3 ns of delay on each scan input, while the functional crossing bound of 8.68 ns less the 5.9 ns input delay
+leaves 2.8 ns for the pad and the path. A chain head on an early leaf of the tree, or a lockup latch clocked near
+the root, would open that window; neither is built yet.
+
+The project's checks ran on F4's final netlist and database: clock report, four-state, scan (eight chains of
+1,208 to 1,209 flops), MBIST, clock-gated share and power all pass. Power: 70.99 mW full load, idle 12.31%, one
+anchor 35.62% (typical corner, checks/power). The project's IR maps read 3.62% on VDD and 3.34% on VSS at 1.25
+times full load after its grid analysis took the technology LEF's resistances back (6.17% and 4.40% on F1 before);
+sign-off's ir reads 0.30% at full load with the same solver, resistances and feed points, so a factor of about 12
+remains. The one script difference seen is that sign-off turns the net's existing pins into wires before it
+places the feed points; the cause is not found, and the maps stay an estimate.
+
+Not done
+--------
+
+* Run F5, the route stage with two ECO rounds (commit 9e1b515), was started from F4's global route and stopped
+  in its first detailed route for want of time. The committed route stage runs two rounds and has not run yet.
+* The typical corner is not in the flow's repair; sign-off times it (hold -0.195 ns there on F3).
+* The clock-pin slew of the DOUT registers, the report port and the rtl comparison are diagnosed above or in
+  signoff/pending but not fixed.
