@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-export FLOW_THREADS ?= 6
+export FLOW_THREADS ?= 8
 export FLOW_BLOCK := cirt
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_BUILD ?= build/flow
@@ -173,7 +173,7 @@ checks: $(BUILD)/6_final.odb
 
 # the sign-off command on the finished level, then the project's own checks
 signoff: $(BUILD)/6_final.gds
-	status=0; signoff run signoff/cirt.toml -D flow=$(BUILD) -j $(FLOW_THREADS) --out build/signoff || status=1; \
+	status=0; signoff run signoff/cirt.toml -D flow=$(BUILD) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
 	$(MAKE) checks || status=1; exit $$status
 
 clean:

@@ -29,10 +29,13 @@ set_load 10.0 [all_outputs]
 # forwarded report clock, the inverse of clk_core in test mode
 create_generated_clock -name rpt_clk -source [get_ports clk_core] -divide_by 1 -invert [get_ports rpt_clk]
 
-# scan inputs on win_data[7:0] and the other inputs, at the pins
+# scan inputs on win_data[7:0] and the other inputs, at the pins. The tester changes its inputs in the
+# middle of the 40 ns shift cycle, between 15 and 20 ns after the rising edge of clk_core at the pin, so
+# that a chain head, whose clock arrives some 4 ns after the pin's edge at the slow corner, holds without
+# delay cells in a path that the functional mode bounds at one core period.
 set shift_inputs [get_ports {win_valid win_data[*] ring_din}]
-set_input_delay -clock clk_core -max 10.0 $shift_inputs
-set_input_delay -clock clk_core -min 1.0 $shift_inputs
+set_input_delay -clock clk_core -max 20.0 $shift_inputs
+set_input_delay -clock clk_core -min 15.0 $shift_inputs
 
 # scan outputs on rpt_data[7:0] and the other outputs, at the pins
 set shift_outputs [get_ports {rpt_valid rpt_data[*] ring_dout}]

@@ -305,39 +305,104 @@ foreach pass {1 2} {
 }
 puts "clock delay cells $delay_count"
 
-# Each SRAM joins the ungated register tree where the tree's latency is the flops' mean less a little, since
-# its read path binds and its inputs have time to spare. Nearby tree nets with room for two pins are preferred.
+# Each SRAM joins the ungated register tree through a clock buffer of its own beside its clock pins, since
+# a tree net that ran to the pins across the die left them at 0.56 ns of slew at the fast corner (the SRAM
+# views allow 0.38). The buffer's input joins the tree where the latency is the flops' mean less a little,
+# as the SRAM's read path binds and its inputs have time to spare; a tree net near the pins is preferred
+# at 1 ps of latency for each micron between them.
 set sram_advance 0.3
+set sram_buffer_delay 0.12
 set flop_mean [mean_arrival [flops_below $root_net]]
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
-  if {![string match *core_clk_core_regs* [$net getName]] || [sink_count $net] > 6} continue
+  if {![string match *core_clk_core_regs* [$net getName]] || [sink_count $net] > 7} continue
   lappend candidates [list $net [core_arrival $driver] {*}[[$driver getInst] getLocation]]
 }
+set sram_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set clock_pin [$inst findITerm A_CLK]
-  set box [$clock_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [pin_side_point $inst A_CLK] x y
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate net time cx cy
-    if {$time eq "" || [sink_count $net] > 6} continue
-    set cost [expr {abs($time - ($flop_mean - $sram_advance)) + 0.2e-3 * (abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+    if {$time eq "" || [sink_count $net] > 7} continue
+    set distance_um [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+    set cost [expr {abs($time - ($flop_mean - $sram_advance - $sram_buffer_delay)) + 1.0e-3 * $distance_um}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
+  incr sram_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_$sram_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block sram_clock_net_$sram_count]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $branch
   foreach name {A_CLK A_BIST_CLK} {
-    [$inst findITerm $name] connect $best
+    [$inst findITerm $name] connect $branch
   }
-  puts "[plain_name $inst] clock on [$best getName]"
+  puts "[plain_name $inst] clock buffer on [$best getName]"
 }
+
+# SRAM inputs whose driver stands far away get a buffer beside the pin: the BIST enables and addresses,
+# shared by every SRAM of a group, reached them at 0.65 ns of slew at the fast corner (at most 0.38),
+# which repair on the slow corner's limits left.
+set macro_input_count 0
+set macro_input_reach 150.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {A_CLK A_BIST_CLK}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {[string match {sg13g2_tie*} [[$driver_inst getMaster] getName]]} continue
+    lassign [$driver_inst getLocation] dx dy
+    lassign [pin_side_point $inst $pin] x y
+    if {(abs($dx - $x) + abs($dy - $y)) / 1000.0 < $macro_input_reach} continue
+    incr macro_input_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_input_$macro_input_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block macro_input_net_$macro_input_count]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+  }
+}
+puts "SRAM input buffers: $macro_input_count"
+
+# The forwarded report clock leaves through an inverter and its pad while the report data leave through a
+# register, a test multiplexer and their pads, so at the slow corner the data reached the pins 0.30 ns after
+# the window that the 7.8 ns output budget leaves them on the inverted clock (run F4). A delay cell beside the
+# clock's pad moves the clock edge later by about 0.65 ns at the slow corner; the hold side has 7.6 ns to spare.
+set report_pad [$block findInst [pad_of rpt_clk]]
+set report_pin [$report_pad findITerm c2p]
+set report_net [$report_pin getNet]
+lassign [pad_core_point $report_pad] x y
+set report_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] report_clock_delay]
+$report_delay setLocation $x $y
+$report_delay setPlacementStatus PLACED
+set report_branch [odb::dbNet_create $block report_clock_delay_net]
+$report_pin disconnect
+[$report_delay findITerm A] connect $report_net
+[$report_delay findITerm X] connect $report_branch
+$report_pin connect $report_branch
+$report_delay setDoNotTouch 1
+puts "report clock delay cell before [$report_pad getName]"
+
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 update_clock_timing

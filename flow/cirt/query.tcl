@@ -119,3 +119,36 @@ proc place_dout_registers {pattern} {
   puts "dout registers: $moved placed beside their macro pins"
   return $moved
 }
+
+# a point just outside a macro's edge, level with one of its pins: the edge nearest the pin, 2 um out,
+# with room for a cell on the far side of the edge
+proc pin_side_point {inst pin} {
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set gap 2000
+  set cell 4000
+  set edges [list \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $cell}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $cell}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance px py
+  return [list $px $py]
+}
+
+# a point 20 um inside the core from a pad's inner edge, level with the pad's middle
+proc pad_core_point {inst} {
+  set box [$inst getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inset 20000
+  set edges [list \
+    [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box xMax] + $inset}] $cy] \
+    [list [expr {[$die xMax] - [$box xMax]}] [expr {[$box xMin] - $inset}] $cy] \
+    [list [expr {[$box yMin] - [$die yMin]}] $cx [expr {[$box yMax] + $inset}]] \
+    [list [expr {[$die yMax] - [$box yMax]}] $cx [expr {[$box yMin] - $inset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
