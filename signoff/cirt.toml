@@ -27,11 +27,12 @@ sdc = ["sdc/shift.sdc"]
 name = "mbist"
 sdc = ["sdc/mbist.sdc"]
 
-# scan shift budgets for the tester, a quarter of the 40 ns shift period
+# scan shift budgets for the tester: it changes the inputs in the middle of the 40 ns shift cycle, 15 to 20 ns
+# after the clock's rising edge at the pin, and strobes the outputs in the cycle's last quarter
 [[timing.port]]
 name = ["win_valid", "win_data*", "ring_din"]
 modes = ["shift"]
-input_ns = [1.0, 10.0]
+input_ns = [15.0, 20.0]
 
 [[timing.port]]
 name = ["rpt_valid", "rpt_data*", "ring_dout"]
