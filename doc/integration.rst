@@ -2,132 +2,619 @@
 CIRT Integration Notes
 ======================
 
-The CIRT chip is a die of about 2.77 mm square (estimate, fixed at RTL freeze) in IHP SG13G2 with 55 pads.
-It replaces the hub board's FPGA and keeps its pinout and report timing. These notes give what the board and the
-system need. The pins, registers and rules are specified in CIRT Ports and Registers, and the pad order in CIRT
-Specification, Pads.
+The CIRT chip tracks the channel impulse response of every tag and anchor pair of a wired-sync TDOA location
+system. It is one flat level, ``cirt_chip``, built in IHP SG13G2 with 55 pads on a die of 3,195.36 × 3,197.88 um,
+and it replaces the hub board's FPGA with the same pinout and report timing. These notes give what the board, the
+tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
+specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Pins and supplies
+Each figure below names the run that produced it or the constraint file that sets it. Run F4 (RTL a102f4c,
+scripts 6642331) is the latest complete build. The design is not signed off (Known limits and open items).
+
+
+Pads and supplies
 =================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 70
+The ring holds 35 signal pads, six VDD and six VSS core supply pads, and four IOVDD and four IOVSS pad supply
+pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. Every pad carries a 70 × 70 um bond pad
+(``bondpad_70x70``) on TopMetal2, and the kit's pad fillers close the gaps between pads. The order below is the
+one that ``flow/cirt/pads.tcl`` places, and every position and centre was read back from the routed DEF of run
+F4.
 
-   * - Side
-     - Pads
-     - Content
-   * - west
-     - 24
-     - input port (``win_clk`` at the centre of its 18 pads), two VDD and VSS pairs, one IOVDD and IOVSS pair
-   * - east
-     - 18
-     - report port (``rpt_clk`` at the centre of its 10 pads), two VDD and VSS pairs, two IOVDD and IOVSS pairs
-   * - north
-     - 11
-     - ``clk_core`` at the centre, ring, reset and test pins, one VDD and VSS pair, one IOVDD and IOVSS pair
-   * - south
-     - 2
-     - one VDD and VSS pair
+Positions count from south to north on the west and east sides, and from west to east on the north and south
+sides. The last column gives the bond pad's centre along its side, in um from the die's south-west corner. Across
+the side, the bond pad centres lie at x = 105 um on the west side, x = 3,090 um on the east side, y = 3,092 um on
+the north side and y = 105 um on the south side.
 
-The core runs from VDD at 1.2 V and is timed down to 1.08 V. The pads run from IOVDD at 3.3 V and are timed down to
-3.0 V.
-Every supply pad must be connected. The static drop limit inside the chip is 1.6% per rail at full load, and the
-board's own drop comes on top of it.
+.. table:: West side, 24 pads
+
+   ===  ==========================  ==================  =====================  ======
+   Pos  Pad instance                Pin or net          Cell                   Centre
+   ===  ==========================  ==================  =====================  ======
+   1    ``u_pad_vdd_w0``            VDD                 sg13g2_IOPadVdd        385
+   2    ``u_pad_vss_w0``            VSS                 sg13g2_IOPadVss        490
+   3    ``u_pad_iovdd_w0``          IOVDD               sg13g2_IOPadIOVdd      595
+   4    ``gen_win_data[0].u_pad``   ``win_data[0]``     sg13g2_IOPadIn         700
+   5    ``gen_win_data[1].u_pad``   ``win_data[1]``     sg13g2_IOPadIn         805
+   6    ``gen_win_data[2].u_pad``   ``win_data[2]``     sg13g2_IOPadIn         910
+   7    ``gen_win_data[3].u_pad``   ``win_data[3]``     sg13g2_IOPadIn         1,015
+   8    ``gen_win_data[4].u_pad``   ``win_data[4]``     sg13g2_IOPadIn         1,120
+   9    ``gen_win_data[5].u_pad``   ``win_data[5]``     sg13g2_IOPadIn         1,225
+   10   ``gen_win_data[6].u_pad``   ``win_data[6]``     sg13g2_IOPadIn         1,330
+   11   ``gen_win_data[7].u_pad``   ``win_data[7]``     sg13g2_IOPadIn         1,435
+   12   ``gen_win_data[8].u_pad``   ``win_data[8]``     sg13g2_IOPadIn         1,540
+   13   ``u_pad_win_clk``           ``win_clk``         sg13g2_IOPadIn         1,645
+   14   ``gen_win_data[9].u_pad``   ``win_data[9]``     sg13g2_IOPadIn         1,750
+   15   ``gen_win_data[10].u_pad``  ``win_data[10]``    sg13g2_IOPadIn         1,855
+   16   ``gen_win_data[11].u_pad``  ``win_data[11]``    sg13g2_IOPadIn         1,960
+   17   ``gen_win_data[12].u_pad``  ``win_data[12]``    sg13g2_IOPadIn         2,065
+   18   ``gen_win_data[13].u_pad``  ``win_data[13]``    sg13g2_IOPadIn         2,170
+   19   ``gen_win_data[14].u_pad``  ``win_data[14]``    sg13g2_IOPadIn         2,275
+   20   ``gen_win_data[15].u_pad``  ``win_data[15]``    sg13g2_IOPadIn         2,380
+   21   ``u_pad_win_valid``         ``win_valid``       sg13g2_IOPadIn         2,485
+   22   ``u_pad_iovss_w0``          IOVSS               sg13g2_IOPadIOVss      2,590
+   23   ``u_pad_vdd_w1``            VDD                 sg13g2_IOPadVdd        2,695
+   24   ``u_pad_vss_w1``            VSS                 sg13g2_IOPadVss        2,800
+   ===  ==========================  ==================  =====================  ======
+
+.. table:: East side, 18 pads
+
+   ===  ==========================  ==================  =====================  ======
+   Pos  Pad instance                Pin or net          Cell                   Centre
+   ===  ==========================  ==================  =====================  ======
+   1    ``u_pad_vdd_e0``            VDD                 sg13g2_IOPadVdd        418
+   2    ``u_pad_vss_e0``            VSS                 sg13g2_IOPadVss        556
+   3    ``u_pad_iovdd_e0``          IOVDD               sg13g2_IOPadIOVdd      694
+   4    ``u_pad_iovss_e0``          IOVSS               sg13g2_IOPadIOVss      832
+   5    ``gen_rpt_data[0].u_pad``   ``rpt_data[0]``     sg13g2_IOPadOut30mA    970
+   6    ``gen_rpt_data[1].u_pad``   ``rpt_data[1]``     sg13g2_IOPadOut30mA    1,108
+   7    ``gen_rpt_data[2].u_pad``   ``rpt_data[2]``     sg13g2_IOPadOut30mA    1,246
+   8    ``gen_rpt_data[3].u_pad``   ``rpt_data[3]``     sg13g2_IOPadOut30mA    1,384
+   9    ``gen_rpt_data[4].u_pad``   ``rpt_data[4]``     sg13g2_IOPadOut30mA    1,522
+   10   ``u_pad_rpt_clk``           ``rpt_clk``         sg13g2_IOPadOut30mA    1,660
+   11   ``gen_rpt_data[5].u_pad``   ``rpt_data[5]``     sg13g2_IOPadOut30mA    1,798
+   12   ``gen_rpt_data[6].u_pad``   ``rpt_data[6]``     sg13g2_IOPadOut30mA    1,936
+   13   ``gen_rpt_data[7].u_pad``   ``rpt_data[7]``     sg13g2_IOPadOut30mA    2,074
+   14   ``u_pad_rpt_valid``         ``rpt_valid``       sg13g2_IOPadOut30mA    2,212
+   15   ``u_pad_iovss_e1``          IOVSS               sg13g2_IOPadIOVss      2,350
+   16   ``u_pad_iovdd_e1``          IOVDD               sg13g2_IOPadIOVdd      2,488
+   17   ``u_pad_vss_e1``            VSS                 sg13g2_IOPadVss        2,626
+   18   ``u_pad_vdd_e1``            VDD                 sg13g2_IOPadVdd        2,764
+   ===  ==========================  ==================  =====================  ======
+
+.. table:: North side, 11 pads
+
+   ===  ==========================  ==================  =====================  ======
+   Pos  Pad instance                Pin or net          Cell                   Centre
+   ===  ==========================  ==================  =====================  ======
+   1    ``u_pad_vdd_n0``            VDD                 sg13g2_IOPadVdd        499
+   2    ``u_pad_iovdd_n0``          IOVDD               sg13g2_IOPadIOVdd      718
+   3    ``u_pad_ring_din``          ``ring_din``        sg13g2_IOPadIn         937
+   4    ``u_pad_ring_clk``          ``ring_clk``        sg13g2_IOPadIn         1,156
+   5    ``u_pad_ring_dout``         ``ring_dout``       sg13g2_IOPadOut30mA    1,375
+   6    ``u_pad_clk_core``          ``clk_core``        sg13g2_IOPadIn         1,594
+   7    ``u_pad_rst_n``             ``rst_n``           sg13g2_IOPadIn         1,813
+   8    ``u_pad_test_mode``         ``test_mode``       sg13g2_IOPadIn         2,032
+   9    ``u_pad_scan_en``           ``scan_en``         sg13g2_IOPadIn         2,251
+   10   ``u_pad_iovss_n0``          IOVSS               sg13g2_IOPadIOVss      2,470
+   11   ``u_pad_vss_n0``            VSS                 sg13g2_IOPadVss        2,689
+   ===  ==========================  ==================  =====================  ======
+
+.. table:: South side, 2 pads
+
+   ===  ==========================  ==================  =====================  ======
+   Pos  Pad instance                Pin or net          Cell                   Centre
+   ===  ==========================  ==================  =====================  ======
+   1    ``u_pad_vdd_s0``            VDD                 sg13g2_IOPadVdd        1,158
+   2    ``u_pad_vss_s0``            VSS                 sg13g2_IOPadVss        2,036
+   ===  ==========================  ==================  =====================  ======
+
+The core supply pads connect to the nets VDD and VSS and the pad supply pads to IOVDD and IOVSS. The static IR
+drop analysis feeds the core grid at all six VDD and all six VSS pads (``[power]`` in ``signoff/cirt.toml``), so
+every core supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
+125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
+a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
+Full-load power is 73.05 mW at the typical corner, with workload activity on the final netlist (run F4, sign-off
+power).
+
 
 Clocks
 ======
 
+The board supplies three clocks, and the chip derives one and forwards it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 12 16 16 56
 
    * - Clock
+     - Pin
      - Frequency
      - Source and relation
    * - ``clk_core``
-     - 115.2 MHz
-     - three times the 38.4 MHz reference of the system, from the board
+     - ``clk_core``, north
+     - 115.2 MHz (8.68 ns)
+     - from the board at three times the system's 38.4 MHz reference, for the engine, memories, registers,
+       MBIST, the window writer and the FIFO read side
    * - ``win_clk``
-     - 76.8 MHz
-     - forwarded by the aggregator with the data, no phase relation to ``clk_core`` is needed
+     - ``win_clk``, west
+     - 76.8 MHz (13.02 ns)
+     - forwarded by the aggregator with the window data, asynchronous to ``clk_core`` and crossed by an 8-deep
+       FIFO with Gray pointers
    * - ``ring_clk``
-     - 10 MHz at most
-     - from the host, no relation to the other clocks
+     - ``ring_clk``, north
+     - 10 MHz (100 ns)
+     - from the host, asynchronous to ``clk_core`` and crossed by a toggle handshake with held data
+   * - ``clk_rpt``
+     - internal
+     - 57.6 MHz (17.36 ns)
+     - ``clk_core`` divided by two in ``cirt_clocks``, synchronous to ``clk_core`` and timed with it
    * - ``rpt_clk``
-     - 57.6 MHz, output
-     - ``clk_core`` divided by two, forwarded with the report data
+     - ``rpt_clk``, east
+     - 57.6 MHz
+     - ``clk_rpt`` inverted at the output pad, forwarded with the report data
 
-``win_clk`` must run continuously while the chip is out of reset. Its handshake with ``port_reset`` and the release
-of its domain after ``rst_n`` depend on it. In scan shift ``clk_core`` is 25 MHz and clocks every flop.
+Report bytes change on the rising edge of ``clk_rpt``, which is the falling edge of ``rpt_clk``. The receiver
+samples them on the rising edge of ``rpt_clk``, half a period (8.68 ns) later. The output delay of 7.8 ns in
+``sdc/func.sdc`` leaves 0.88 ns for the difference between the data and clock paths to the east pads.
 
-Reset sequence
-==============
+Every clock is constrained with 0.26 ns of setup and 0.05 ns of hold uncertainty (``sdc/func.sdc``), and the
+jitter of each clock source has to fit inside it. Paths between ``clk_core`` and ``win_clk`` or ``ring_clk``, and
+paths from ``rst_n``, are bounded at one core period (8.68 ns) and have no hold check.
 
-1. Hold ``rst_n`` low for at least three ``ring_clk`` cycles (300 ns) with every clock running, and keep
-   ``test_mode`` and ``scan_en`` low.
-2. Release ``rst_n``. Each domain leaves reset on the third edge of its own clock, and the input port accepts words
-   from the third ``win_clk`` edge.
-3. After ``rst_n`` the engine runs with the default configuration. To load another configuration before traffic,
-   write CONTROL with ``port_reset`` set, write the configuration registers, then clear ``port_reset``.
+The input port leaves reset only on edges of ``win_clk``, and the port reset handshake needs them too, so
+``win_clk`` runs whenever ``rst_n`` is released or ``port_reset`` changes. A CONTROL write that changes
+``port_reset`` gets no response until ``win_clk`` runs. ``ring_clk`` must run for every register access. MBIST
+runs on the functional clocks (``sdc/mbist.sdc`` reads ``sdc/func.sdc``). With ``test_mode`` = 1 the ``win_clk``,
+``ring_clk`` and ``clk_rpt`` domains take ``clk_core`` through the test clock multiplexers, and ``rpt_clk`` is then
+the inverse of ``clk_core``.
+
+The clock trees of run F4 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
+the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Registers
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_core``
+     - 9,366
+     - 3.378 to 4.359
+     - 1.659 to 2.284
+   * - ``win_clk``
+     - 175
+     - 1.990 to 2.169
+     - 0.961 to 1.022
+   * - ``ring_clk``
+     - 94
+     - 2.313 to 2.718
+     - 1.256 to 1.439
+   * - ``clk_rpt``
+     - 72
+     - 5.139 to 5.279
+     - 2.414 to 2.473
+
+
+Resets
+======
+
+``rst_n`` is active low and asynchronous to every clock. It asserts the reset of every domain at once, and each
+domain releases it through its own two-stage synchronizer. In test mode every internal reset follows ``rst_n``
+directly. The window pad capture registers in ``win_clk`` have no reset, so that the gap flag of the first word
+after a release reflects the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - Domain
+     - Reset
+     - Holds
+     - Leaves reset
+   * - ``clk_core``
+     - ``rst_core_n``
+     - registers and counters, the MBIST controller, memory arbitration, the formatter's core side, the report
+       clock divider and the control of the partial resets
+     - on the third rising edge of ``clk_core`` after ``rst_n`` rises
+   * - input port, core side
+     - ``rst_port_core_n``
+     - FIFO read side and window writer
+     - one ``clk_core`` cycle after ``rst_core_n``, and held again while ``port_reset`` is set or MBIST runs
+   * - input port, ``win_clk`` side
+     - ``rst_port_win_n``
+     - FIFO write side
+     - one ``win_clk`` cycle after the ``win_clk`` synchronizer, so the first word taken is the one sampled on
+       the third rising edge of ``win_clk`` after ``rst_n`` rises
+   * - engine
+     - ``rst_engine_n``
+     - sequencer, aligner, correlator, merger, tracker, the formatter's engine side, the valid flags and the pool
+     - one ``clk_core`` cycle after ``rst_core_n``, and held again while ``engine_reset`` is set or MBIST runs
+   * - ``ring_clk``
+     - ``rst_ring_n``
+     - ring stage
+     - on the third rising edge of ``ring_clk``, which may sample the start bit of the first frame
+   * - ``clk_rpt``
+     - ``rst_rpt_n``
+     - report port registers
+     - on the third rising edge of ``clk_rpt``, which starts when ``rst_core_n`` releases the divider, and
+       ``rpt_valid`` stays low until the first report
+
+Power-up
+--------
+
+1. Hold ``test_mode`` and ``scan_en`` low and ``rst_n`` low while the supplies come up, and start ``clk_core``,
+   ``win_clk`` and ``ring_clk``. The assertion needs no clock edge. The testbench holds ``rst_n`` low for four
+   rising edges of ``ring_clk`` and the four-state check for 400 ns, both with every clock running, and that is
+   the case verified.
+2. Release ``rst_n`` away from the rising edges of ``win_clk`` and ``ring_clk``. An edge inside a synchronizer's
+   setup or hold window may or may not count, so the first counted edge of that domain is then uncertain.
+3. CONTROL now reads 0x1. The engine is enabled, the input port is open and the configuration registers hold
+   their reset values. A read of ID (0x00) returns 0x43495254.
+4. Write the configuration registers (0x08 to 0x0C) before the first window is sent. Later changes are made with
+   the engine paused or in reset (Register ring).
+5. Send windows. A window that follows at least one idle ``win_clk`` cycle is framed at once.
+
+Partial resets
+--------------
+
+``port_reset`` and ``engine_reset`` in CONTROL reset part of the chip while the rest runs. A CONTROL write sets
+all three bits (``engine_enable`` in bit 0, ``port_reset`` in bit 1, ``engine_reset`` in bit 2), so every write
+carries the intended ``engine_enable``. The response to a CONTROL write leaves the ring only when its effect is
+complete, so its start bit on ``ring_dout`` is the point from which the host may rely on it. What each reset does
+to windows, reports and state is given in CIRT Ports and Registers, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 26 24
+
+   * - Reset
+     - CONTROL
+     - Resets
+     - Response to the setting write
+     - Response to the clearing write (0x1)
+   * - ``port_reset``
+     - 0x3
+     - capture FIFO (both sides) and window writer
+     - when both sides are in reset, after the request has crossed into ``win_clk`` and the acknowledge has
+       crossed back
+     - when both sides are released and ``STATUS.port_busy`` is 0
+   * - ``engine_reset``
+     - 0x5
+     - engine units, valid flags and pool
+     - when the engine is in reset
+     - when the engine has left reset
+
 
 Register ring
 =============
 
-The host sends 41-bit frames on ``ring_din`` and keeps ``ring_din`` low for 64 cycles after each, in which the
-response appears on ``ring_dout``. One access therefore takes 105 ``ring_clk`` cycles, 10.5 us at 10 MHz. The
-response to a CONTROL write marks the completion of the reset or release that it asked for, and the host uses it
-as the point from which traffic may start. Memory access (MEM_ADDR, MEM_DATA_LO, MEM_DATA_HI, MEM_CMD) works only
-while the engine is paused and idle, or in reset.
+The host reaches every register through 41-bit frames on ``ring_din``, sent most significant bit first and
+sampled on the rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Content
+   * - 40
+     - start
+     - 1
+   * - 39
+     - write
+     - 1 for a write, 0 for a read
+   * - 38:32
+     - addr
+     - register address
+   * - 31:0
+     - data
+     - write data, ignored for a read
+
+After each frame the host keeps ``ring_din`` low for 64 ``ring_clk`` cycles. The response {1, write, addr, data}
+starts on ``ring_dout`` within the first 23 of them, start bit first, and carries the read data for a read and
+the written data for a write. ``ring_dout`` is low at all other times. One access therefore takes 105
+``ring_clk`` cycles, 10.5 us at 10 MHz. For example, the write of 0x7 to CONTROL is the frame 41'h181_0000_0007.
+
+At the pins the host changes ``ring_din`` between 0 and 40 ns after a rising edge of ``ring_clk``. ``ring_dout``
+is constrained for a host that samples it on the next rising edge of ``ring_clk`` with up to 40 ns of setup and
+no hold, into 10 pF (``sdc/func.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Task
+     - Frames
+   * - Check the ring
+     - read ID (0x00), which returns 0x43495254
+   * - Pause the engine
+     - write CONTROL (0x01) = 0x0, then read STATUS (0x02) until bit 0 (``engine_idle``) is 1
+   * - Resume
+     - write CONTROL = 0x1
+   * - Change the configuration
+     - with the engine paused and idle or in reset, write LEAK_SHIFT (0x08), EDGE_RATIO (0x09), FILTER_R (0x0A),
+       FILTER_Q0 (0x0B) or FILTER_Q1 (0x0C)
+   * - Read the counters
+     - read DROP_COUNT (0x04), SYNC_ERRORS (0x05), WINDOW_COUNT (0x06) and REPORT_COUNT (0x07), which count from
+       the last ``rst_n``
+   * - Read a memory row
+     - with the engine paused and idle or in reset and no MBIST run, write MEM_ADDR (0x10) = memory × 512 + row,
+       write MEM_CMD (0x13) = 1, then read MEM_DATA_LO (0x11) and MEM_DATA_HI (0x12)
+   * - Write a memory row
+     - under the same conditions, write MEM_ADDR, MEM_DATA_LO and MEM_DATA_HI, then MEM_CMD = 2
+   * - Check a memory command
+     - read STATUS, where bit 5 (``mem_refused``) is 1 if the last command was refused
+
+Memory numbers are 0 and 1 for ``u_buf0`` and ``u_buf1``, 2 to 9 for ``u_ref0`` to ``u_ref7`` and 10 for
+``u_state``. The response to MEM_CMD leaves the ring after the memory access. The register fields, reset values
+and row layouts are given in CIRT Ports and Registers, Registers.
+
 
 MBIST
 =====
 
-MBIST runs at the core clock with the chip in function mode and needs no test pins.
+``cirt_mbist`` tests all eleven SRAMs through their BIST ports at the core clock, with ``test_mode`` and
+``scan_en`` low and every functional clock running. It runs March C- with all-zero and all-one words and a write
+mask of all ones: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). Data are compared at the
+registered DOUT two cycles after each read, so a fail flag covers the macro, its DOUT register and, for a
+reference bank, its pair multiplexer. The memories are tested in three groups, one after the other: ``u_buf0``,
+``u_buf1`` and ``u_state``, then ``u_ref0``, ``u_ref2``, ``u_ref4`` and ``u_ref6``, then the odd reference banks.
+Each memory is marched over its own depth, 512 rows, or 256 for ``u_state``.
 
-1. Write CONTROL with ``port_reset`` and ``engine_reset`` set.
-2. Write MBIST_CTRL with bit 0 set.
-3. Read STATUS until ``mbist_done`` is set, about 134 us (estimate).
-4. Read MBIST_CTRL, where a set bit marks a failing memory.
-5. Write CONTROL with both resets cleared. The engine starts from its initial state.
+1. Write CONTROL = 0x7 (``port_reset`` and ``engine_reset`` set) and wait for the response. ``win_clk`` must run
+   for this response.
+2. Write MBIST_CTRL (0x03) = 0x1.
+3. Read STATUS until bit 3 (``mbist_done``) is 1. The controller takes 15,375 core cycles from an accepted start
+   to ``mbist_done`` (three groups of 5,120 March cycles and 15 cycles before, between and after them),
+   133.5 us at 115.2 MHz.
+4. Read MBIST_CTRL. Bits [10:0] are 0 when every memory passed.
+5. Write CONTROL = 0x1. The engine starts from its initial state, because the valid flags stayed clear, and the
+   memories need no clearing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Register
+     - Bits
+     - Meaning
+   * - STATUS (0x02)
+     - [2]
+     - ``mbist_running``, a run is in progress
+   * -
+     - [3]
+     - ``mbist_done``, the last run has finished or was aborted, cleared by the next accepted start
+   * -
+     - [4]
+     - ``mbist_refused``, the last start was refused because a reset was clear or a run was in progress
+   * - MBIST_CTRL (0x03)
+     - [0], [1]
+     - fail flags of ``u_buf0`` and ``u_buf1``
+   * -
+     - [2] to [9]
+     - fail flags of ``u_ref0`` to ``u_ref7``
+   * -
+     - [10]
+     - fail flag of ``u_state``
+
+Clearing ``port_reset`` or ``engine_reset`` during a run aborts it, sets ``mbist_done`` and keeps the failures
+found so far. ``rst_n`` stops a run and clears every flag. A MEM command during a run is refused. On the final
+netlist of run F4, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck on any one
+memory sets that memory's flag alone.
+
+
+Scan
+====
+
+Eight scan chains run from ``win_data[7:0]`` to ``rpt_data[7:0]``. The flow replaces the flops with scan flops in
+the floorplan stage and stitches the chains after a first placement (``flow/cirt/scan.tcl``). Only the first stage
+of each synchronizer stays a plain flop outside the chains. Each chain ends in the flop
+``u_core.scan_tail_q[i]``, which drives ``rpt_data[i]`` while ``test_mode`` is 1. ``scan_en`` drives the scan
+enable of every scan flop and the test enable of every clock gate, so the gates pass the clock during shift. The
+SRAMs are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Pin
+     - Level in shift
+     - Reason
+   * - ``test_mode``
+     - 1
+     - test clock multiplexers put every flop on ``clk_core``, resets follow ``rst_n``, ``rpt_data`` carries the
+       chain outputs
+   * - ``scan_en``
+     - 1
+     - scan flops take their scan input, clock gates open
+   * - ``rst_n``
+     - 1
+     - in test mode ``rst_n`` clears every flop with a reset directly
+   * - ``win_clk``, ``ring_clk``
+     - 0
+     - unused, since the test clock multiplexers select ``clk_core``
+   * - ``clk_core``
+     - 25 MHz
+     - shift clock, 40 ns period
+
+Shift procedure
+---------------
+
+1. With ``rst_n`` low, set ``test_mode`` and ``scan_en`` to 1 and hold ``win_clk`` and ``ring_clk`` low. The test
+   clock multiplexers are plain multiplexers (``sg13g2_mux2_2``), so ``test_mode`` is changed only while
+   ``rst_n`` holds the flops in reset.
+2. Release ``rst_n`` and keep it high while shifting.
+3. Clock ``clk_core`` at 25 MHz. In each cycle the tester applies the next bit of chain i on ``win_data[i]`` and
+   reads chain i's output on ``rpt_data[i]``.
+4. A bit applied in cycle n leaves on ``rpt_data[i]`` in cycle n + L, where L is the chain's length below. The
+   longest chain, 1,209 flops in run F4, sets the number of cycles for one load or unload.
+
+The tester timing is set in ``sdc/shift.sdc``. The tester changes the scan inputs between 15 and 20 ns after the
+rising edge of ``clk_core`` at the pins, in the middle of the 40 ns shift cycle. A chain head's clock arrives
+about 4 ns after the edge at the pin at the slow corner, and this window is set so that the inputs hold at the
+heads without delay cells. The same input timing applies to ``win_valid``, ``win_data[15:8]`` and ``ring_din``.
+The scan outputs are constrained for a strobe with up to 10 ns of setup before the next rising edge of
+``clk_core`` and no hold, so the tester strobes ``rpt_data`` between 30 and 40 ns after a rising edge, into
+10 pF.
+
+Chains
+------
+
+The chain order follows the placement, so the lengths are those of one build. Run F4 gave the lengths below, which
+count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``, where M leaves out the
+tail. The flops of the smaller clock domains stand as one block inside a chain, between ``clk_core`` flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 28 18 11 16
+
+   * - Chain
+     - Head (input)
+     - Tail flop
+     - Output
+     - Length
+     - Domain block
+   * - 0
+     - ``win_data[0]``
+     - ``u_core.scan_tail_q[0]``
+     - ``rpt_data[0]``
+     - 1,208
+     - 71 ``clk_rpt`` flops
+   * - 1
+     - ``win_data[1]``
+     - ``u_core.scan_tail_q[1]``
+     - ``rpt_data[1]``
+     - 1,209
+     - 92 ``ring_clk`` flops
+   * - 2
+     - ``win_data[2]``
+     - ``u_core.scan_tail_q[2]``
+     - ``rpt_data[2]``
+     - 1,208
+     - 169 ``win_clk`` flops
+   * - 3
+     - ``win_data[3]``
+     - ``u_core.scan_tail_q[3]``
+     - ``rpt_data[3]``
+     - 1,209
+     -
+   * - 4
+     - ``win_data[4]``
+     - ``u_core.scan_tail_q[4]``
+     - ``rpt_data[4]``
+     - 1,209
+     -
+   * - 5
+     - ``win_data[5]``
+     - ``u_core.scan_tail_q[5]``
+     - ``rpt_data[5]``
+     - 1,208
+     -
+   * - 6
+     - ``win_data[6]``
+     - ``u_core.scan_tail_q[6]``
+     - ``rpt_data[6]``
+     - 1,209
+     -
+   * - 7
+     - ``win_data[7]``
+     - ``u_core.scan_tail_q[7]``
+     - ``rpt_data[7]``
+     - 1,209
+     -
+
+Run F4 holds 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On its final netlist
+``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain at 25 MHz,
+and each chain delivers it unchanged after exactly its length. Only shift is constrained and simulated. The modes
+are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is constrained and no
+test patterns are generated.
+
 
 Input sender
 ============
 
-The aggregator sends each window as 104 words on consecutive ``win_clk`` cycles with ``win_valid`` high, and leaves
-``win_valid`` low only between windows. Data must be valid from 5.9 ns after a rising edge of ``win_clk`` until
-1.0 ns after the next one at the pins. At least one idle cycle between windows is advised, because it lets the chip
-frame again at the first window after a reset.
+The aggregator sends each window as 104 words on consecutive ``win_clk`` cycles with ``win_valid`` high, and
+leaves ``win_valid`` low only between windows. At the pins, data change between 1.0 and 5.9 ns after a rising
+edge of ``win_clk`` (``sdc/func.sdc``). At least one idle cycle between windows is advised, because it lets the
+chip frame again at the first window after a reset. The port has no flow control. A window that finds the pool
+of 16 full is dropped whole and counted in DROP_COUNT. A full pool covers a pause of the engine of 21.7 us at
+line rate.
+
 
 Report receiver
 ===============
 
-The receiver samples ``rpt_valid`` and ``rpt_data`` on the rising edge of ``rpt_clk``. The output timing is constrained
-for a receiver that needs up to 7.8 ns of setup, board skew included, and no hold time, with 10 pF on each pin. A
-report is eight bytes on eight consecutive valid cycles, and reports may follow back to back. The port has no flow
-control, so the receiver must take every byte at 57.6 MHz, up to 1.6 million reports per second. A report cut by
-``rst_n`` ends with ``rpt_valid`` low before its eighth byte and must be discarded.
+The receiver samples ``rpt_valid`` and ``rpt_data`` on the rising edge of ``rpt_clk``. The outputs are constrained
+for a receiver that needs up to 7.8 ns of setup, board skew included, and no hold, with 10 pF on each pin
+(``sdc/func.sdc``). A report is eight bytes on eight consecutive valid cycles, and reports may follow back to
+back. The port has no flow control, so the receiver takes every byte at 57.6 MHz, at most one report every 72
+core cycles (1.6 million a second). A report cut by ``rst_n`` ends with ``rpt_valid`` low before its eighth byte,
+and the receiver discards it.
+
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database.
+``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
+LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode (func, shift and
+mbist). They were written on run F1 and not yet on run F4.
+
+
+Known limits and open items
+===========================
+
+The design is not signed off. The whole sign-off run on run F4 ended in SIGNOFF FAIL with 22 checks passed. Its
+drc check failed only on a pending row that no longer matched anything, and its sdc check on a bound of the
+functional constraints that has since been withdrawn. The items that stay open are listed below with their latest
+figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
-   * - View
-     - Content
-   * - GDS
-     - the final layout with seal ring and fill
-   * - LEF
-     - the abstract of the die with its pads
-   * - Liberty
-     - the timing model of the chip
-   * - Netlist
-     - the signed Verilog netlist of ``cirt_chip``
-   * - SPEF
-     - parasitics of the routed design
-   * - SDC
-     - constraints for the func, shift and mbist modes
+   * - Item
+     - State
+   * - Core clock setup
+     - Not met at the slow corner. Run F4 as built reads −0.906 ns on 139 endpoints, the correlator's product
+       registers. Judged with the committed constraints it reads −2.254 ns on 155 endpoints, the scan inputs'
+       functional paths from ``win_data`` to scan-data pins.
+   * - Report port
+     - −0.302 ns against the 7.8 ns output budget on 3 of 10 endpoints (run F4).
+   * - Hold
+     - −0.041 ns at the fast corner on one scan-data pin, in func and shift (run F4).
+   * - Scan input hold in shift
+     - With the earlier tester timing, the inputs needed about 3 ns of delay against a core clock tree of about
+       3.8 ns, while the functional crossing bound of 8.68 ns less the 5.9 ns input delay leaves 2.8 ns. The
+       shift constraints now move the input change to 15 to 20 ns after the edge (Scan) for this reason. Run F4
+       was built and judged with the earlier timing (inputs changing 1.0 to 10 ns after the edge), and no run
+       has been judged with the new one yet.
+   * - Slew and capacitance
+     - 117 slew misses at the slow corner (worst 3.75 ns), 15 capacitance misses (worst 387 fF), and the SRAMs'
+       BIST write enables at 0.649 ns of slew at the fast corner against 0.38 ns (run F4).
+   * - Clock pin slew
+     - 4 of 9,685 clock pins at 189.38 ps at the typical corner against 150 ps, DOUT registers of the fourth
+       reference pair whose leaf buffer stands across an SRAM from them (run F4).
+   * - Static IR drop
+     - Sign-off reads 0.30% (3.6 mV) at full load. The project's maps read 3.62% on VDD and 3.34% on VSS at
+       1.25 times full load with the same solver, resistances and feed points. The two disagree by a factor of
+       about 12, and the maps are an estimate (run F4).
+   * - Routing top layer
+     - A fault of the sign-off command. The 35 signal ports sit on bond pads of TopMetal2, which the check counts
+       as signal wires above TopMetal1, while routing uses Metal1 to TopMetal1.
+   * - Netlist against RTL
+     - The command's comparison finds 996 of 9,129 registers differing and 764 unmatched, while the equivalence
+       check passes 6 of 6 (run F3). Not resolved.
+   * - Sign-off record
+     - A whole run with ``--record`` on a build of the committed scripts is still to come.
+   * - DRC
+     - The kit's decks report nothing outside the black boxes. 756 recommended-rule markers (Pad.fR), where a bond
+       pad meets its I/O cell, are not counted by sign-off.
+   * - Size
+     - 129,186 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+       rather than the 2.77 mm of the plan (run F4).
+   * - Hand-off views
+     - Written on run F1, not yet on run F4.

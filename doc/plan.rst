@@ -825,8 +825,9 @@ Port reset
 
 The capture registers, both sides of the FIFO and the writer reset as one unit, so that no stale word can join
 two windows. The core side enters reset at once. The request crosses into ``win_clk``, the write side enters
-reset and the acknowledge crosses back. When ``port_reset`` is cleared, the write side is released first, and the
-core side is released after the acknowledge has dropped. Both sides are then out of reset and the FIFO is empty.
+reset and the acknowledge crosses back. When ``port_reset`` is cleared, the core side is released first, so that
+every word written after the release reaches the writer; the request then drops, crosses into ``win_clk`` and
+releases the write side. Both sides are then out of reset and the FIFO is empty.
 No word is accepted while either side is in reset, and ``STATUS.port_busy`` reads 1 from the write that sets
 ``port_reset`` until both sides are released. The handshake needs ``win_clk`` to run.
 
