@@ -125,17 +125,36 @@ timing: $(BUILD)/6_final.odb
 	  head -1 $(BUILD)/reports/6_timing_$${mode}_$$corner.txt 2>/dev/null || status=1; \
 	done; done; exit $$status
 
-# hand-off views: GDS, abstract LEF, Liberty at the three corners, netlist, SPEF and one SDC a mode
-VIEWS := build/views
-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
-	@mkdir -p $(VIEWS)
+# Hand-off views of the finished database in FLOW_BUILD, which this target reads and never rebuilds: GDS,
+# abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and one SDC a mode. Each
+# Liberty is written from a copy of the functional SDC whose board driving cell leaves out the clock ports.
+# The views are then read back in a session of their own.
+VIEWS ?= build/views
+.PHONY: check-views
+views:
+	@for file in 6_final.odb 6_final.v 6_final.gds 6_final.slow.spef 6_final.fast.spef; do \
+	  test -s $(BUILD)/$$file || { echo "views: no $(BUILD)/$$file; build it with make gds"; exit 1; }; \
+	  test ! $(BUILD)/$$file -ot $(BUILD)/6_final.odb || { echo "views: $(BUILD)/$$file is older than the database"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	sed -e '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' sdc/func.sdc > $(VIEWS)/cirt_chip_model.sdc
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(OPENROAD) $(BLOCK)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || \
-	    { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/cirt_chip_model.sdc timeout 1800 $(OPENROAD) $(BLOCK)/views.tcl \
+	    > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift mbist; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) timeout 600 $(OPENROAD) $(BLOCK)/views.tcl \
+	    > $(BUILD)/logs/views_$$mode.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
 	done
 	cp $(BUILD)/6_final.gds $(VIEWS)/cirt_chip.gds
-	cp sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc $(VIEWS)/
+	cp $(BUILD)/6_final.v $(VIEWS)/cirt_chip.v
 	ls -l $(VIEWS)
+	set -o pipefail; VIEW_DIR=$(VIEWS) timeout 600 $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(BUILD)/logs/views_check.log | \
+	  grep -e '^PASS' -e '^FAIL' -e '^note' -e '^VIEWS'
+
+# the read-back alone, on the views in VIEWS
+check-views:
+	VIEW_DIR=$(VIEWS) timeout 600 $(OPENROAD) scripts/check_views.tcl
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb
