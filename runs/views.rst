@@ -53,7 +53,7 @@ The board's ``sg13g2_buf_4`` on the clock ports adds about 0.3 ns to every arc:
 The model sessions time as ``make timing`` does, with propagated clocks and on-chip variation.
 The 5% derates of the SDC are therefore in the Liberty arcs.
 The typical session also writes the abstract LEF (``write_abstract_lef -bloat_occupied_layers``).
-One session for each mode writes that mode's SDC with ``write_sdc``, so the handed-off SDCs no longer source the sign-off command's helper script.
+One session for each mode writes that mode's SDC with ``write_sdc``, so the handed-off SDCs no longer source the sign-off command's sdc.tcl.
 The mbist SDC equals the functional one, since ``sdc/mbist.sdc`` reads ``sdc/func.sdc`` unchanged.
 The GDS (seal ring and fill from ``make gds``) and the netlist are copies of the database's own.
 

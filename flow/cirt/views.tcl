@@ -8,7 +8,7 @@ set views $::env(VIEW_DIR)
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
 
-  # the mode's constraints as the timer resolves them on the netlist, without the sign-off helper they source
+  # the mode's constraints as the timer resolves them on the netlist, without the sign-off command's sdc.tcl that they source
   read_kit slow
   read_db $build/6_final.odb
   read_sdc sdc/$mode.sdc
