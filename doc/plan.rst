@@ -1154,6 +1154,17 @@ The flops that are never gated (synchronizers, the ring stage, the sequencer's s
 of all flops (estimate of what the idle budget allows). One anchor's traffic, a quarter of the windows, must take
 at most 40% of full-load core power, SRAMs included.
 
+Each budget divides one kind of power by the same kind at full load, each run taken from its own simulation of the
+final netlist. The idle budget divides the idle run's standard-cell power by the full-load run's standard-cell
+power, with the clock network counted in both. The numerator is standard-cell power, and a divisor of the same kind
+keeps the ratio a measure of the clock gating. With SRAM and pad power in the divisor the idle share would look
+smaller without any more gating. The one-anchor budget divides the anchor run's standard-cell and SRAM power by the
+full-load run's standard-cell and SRAM power, because the Statement of Work (Targets) counts the SRAMs in core
+power. Pad power is left out of both. It is drawn from the I/O supply and is set by the board's load on the output
+pads and by the port traffic, not by the core. Both budgets are judged at the typical corner, which is the sign-off
+command's default for power. The full-load power at the slow corner is reported beside them and does not enter
+either budget.
+
 
 Figures set later
 =================

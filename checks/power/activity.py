@@ -42,7 +42,7 @@ if not nets:
 
 # instance pins of the routed netlist
 instance_pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)$", re.S)
-pin_pattern = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+pin_pattern = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s{}]+|\{[^{}]*\})\s*\)")
 instances = []
 with open(netlist_path) as netlist:
     text = netlist.read()
@@ -50,7 +50,18 @@ for statement in text.split(";"):
     match = instance_pattern.match(statement.strip("\n"))
     if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
         continue
-    pins = [(pin, net.strip()) for pin, net in pin_pattern.findall(match.group(3))]
+    pins = []
+    for pin, net in pin_pattern.findall(match.group(3)):
+        if not net.startswith("{"):
+            pins.append((pin, net.strip()))
+            continue
+
+        # The SRAM buses are connected by concatenation, most significant bit first.
+        bits = [bit.strip() for bit in net[1:-1].split(",")]
+        for index, bit in enumerate(bits):
+            if "'" in bit:
+                sys.exit(f"ACTIVITY FAIL: constant {bit} in a concatenation on {match.group(2)}.{pin}")
+            pins.append((f"{pin}[{len(bits) - 1 - index}]", bit))
     instances.append((unescape(match.group(2)), pins))
 
 header = re.search(r"module\s+\w+\s*\(([^)]*)\)", text)
@@ -92,11 +103,13 @@ with open(out_path + ".part", "w") as out:
             activity = nets.get(name) or nets.get(f"{instance}.{pin}")
             if activity is None:
                 missing += 1
+                if missing <= 20:
+                    print(f"no activity for {instance}/{pin} on net {name}")
                 continue
             if activity[1]:
                 unknown_pins += 1
             annotated += 1
-            lines.append(f"({pin} {record(activity)})")
+            lines.append(f"({saif_id(pin)} {record(activity)})")
         if lines:
             out.write(f"(INSTANCE {saif_id(instance)}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
     out.write(")\n)\n)\n")

@@ -2,8 +2,11 @@
 # idle, one anchor and full-load power from gate-level activity of the final netlist, and the static IR maps
 # usage: checks/power/run.sh [NETLIST] [DATABASE]
 # POWER_SPEF=file takes parasitics from a sign-off run instead of extracting them from the database.
+# POWER_SLOW_SPEF=file takes the slow corner's parasitics from the flow (PREFIX.slow.spef) instead of extracting them.
+# POWER_OUT=folder writes elsewhere than build/checks/power.
 # POWER_SAIF_IDLE, POWER_SAIF_ANCHOR or POWER_SAIF_WORKLOAD=file takes that run's pin activity from a file.
-# POWER_IR=folder draws the maps from a sign-off run's ir folder instead of this script's own grid analysis.
+# POWER_IR=folder draws the maps at sign-off's feed points from a sign-off run's ir folder instead of this script's
+# own solution there.
 # POWER_IDLE_LIMIT_PCT and POWER_ANCHOR_LIMIT_PCT may tighten the specification's 15% and 40%.
 set -u
 cd "$(dirname "$0")/../.."
@@ -19,7 +22,7 @@ DATABASE="${2:-build/flow/6_final.odb}"
 THREADS="${POWER_THREADS:-3}"
 IDLE_LIMIT="${POWER_IDLE_LIMIT_PCT:-15}"
 ANCHOR_LIMIT="${POWER_ANCHOR_LIMIT_PCT:-40}"
-OUT=build/checks/power
+OUT=${POWER_OUT:-build/checks/power}
 SIM=$OUT/sim
 
 for tool in verilator yosys openroad python3; do
@@ -33,6 +36,7 @@ KIT=$FLOW_HOME/platforms/ihp-sg13g2
 SRAM_MODELS="$KIT/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $KIT/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for file in "$NETLIST" "$DATABASE" $SRAM_MODELS $KIT/lib/sg13g2_stdcell_typ_1p20V_25C.lib $KIT/rcx_patterns.rules \
+  $KIT/lib/sg13g2_stdcell_slow_1p08V_125C.lib $KIT/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib flow/cirt/extract.tcl \
   tb/cirt_tb.sv sdc/func.sdc signoff/cirt.toml checks/power/cells.sv checks/power/power_window.sv \
   checks/power/flatten.ys checks/power/activity.py checks/power/extract.tcl checks/power/power.tcl \
   checks/power/report.py checks/power/ir_map.py checks/power/ir.tcl scripts/power_sources.tcl; do
@@ -108,6 +112,17 @@ for run in $RUNS; do
 done
 echo "activity ready after $((SECONDS - start)) s"
 
+# parasitics at the slow corner as the flow extracts them, beside the typical extraction
+SLOW_SPEF="${POWER_SLOW_SPEF:-}"
+slow_extraction=
+if [ -z "$SLOW_SPEF" ]; then
+  SLOW_SPEF=$OUT/final.slow.spef
+  rm -f $OUT/final.*.spef
+  FLOW_DIR=$PWD/flow FLOW_BLOCK=cirt FLOW_BUILD=$OUT/flow FLOW_THREADS=1 EXTRACT_DB="$DATABASE" EXTRACT_SPEF=$OUT/final \
+    openroad -no_splash -no_init -threads 1 -exit flow/cirt/extract.tcl > $OUT/extract_slow.log 2>&1 &
+  slow_extraction=$!
+fi
+
 # parasitics
 SPEF="${POWER_SPEF:-}"
 if [ -z "$SPEF" ]; then
@@ -118,18 +133,26 @@ if [ -z "$SPEF" ]; then
 fi
 [ -f "$SPEF" ] || fail "missing $SPEF"
 echo "parasitics from $SPEF"
+if [ -n "$slow_extraction" ]; then
+  wait $slow_extraction || fail "slow extraction failed, see $OUT/extract_slow.log"
+  rm -f $OUT/final.fast.spef
+fi
+[ -f "$SLOW_SPEF" ] || fail "missing $SLOW_SPEF"
+head -20 "$SLOW_SPEF" | grep -q '^\*C_UNIT 1.12 PF' || fail "$SLOW_SPEF is not at maximum RC (no '*C_UNIT 1.12 PF')"
+echo "slow-corner parasitics from $SLOW_SPEF"
 
-# Feed points of the grid where the core supply pads meet the ring of this database, found as the sign-off
-# configuration's are
+# sign-off's feed points from its configuration, and a note where this database's supply pads face the ring
+# elsewhere (scripts/power_sources.tcl finds them as the configuration's were found)
+SOURCES=$(python3 -c "
+import tomllib
+with open('signoff/cirt.toml', 'rb') as stream:
+    sources = tomllib.load(stream)['power']['sources']
+for net in ('VDD', 'VSS'):
+    for layer, x, y in sources[net]:
+        print(net, layer, x, y, end=' ')") || fail "no [power] sources for VDD and VSS in signoff/cirt.toml"
 FLOW_DIR=$PWD/flow FLOW_BLOCK=cirt FLOW_BUILD=$OUT/flow FLOW_THREADS=1 FLOW_SDC=sdc/func.sdc CHECK_DB="$DATABASE" \
   openroad -no_splash -no_init -threads 1 -exit scripts/power_sources.tcl > $OUT/sources.log 2>&1
-SOURCES=$(sed -n 's/^sources\.\(VDD\|VSS\) = \[\(.*\)\]$/\1 \2/p' $OUT/sources.log | python3 -c "
-import json, sys
-for line in sys.stdin:
-    net, points = line.split(' ', 1)
-    for layer, x, y in json.loads('[' + points + ']'):
-        print(net, layer, x, y, end=' ')")
-[ $(echo $SOURCES | wc -w) -ge 8 ] || fail "no feed points, see $OUT/sources.log"
+[ $(grep -c "^sources" $OUT/sources.log) -eq 2 ] || fail "no feed points of this database, see $OUT/sources.log"
 grep "^sources" $OUT/sources.log | while read -r line; do
   grep -qF "$line" signoff/cirt.toml || echo "note: signoff/cirt.toml does not hold this database's feed points: $line"
 done > $OUT/sources.txt
@@ -138,32 +161,68 @@ done > $OUT/sources.txt
 for run in $RUNS; do
   if [ $run = workload ]; then
     mkdir -p $OUT/ir
-    export POWER_IR_FOLDER=$OUT/ir POWER_IR_SOURCES="$SOURCES"
+    export POWER_IR_FOLDER=$OUT/ir
   else
-    unset POWER_IR_FOLDER POWER_IR_SOURCES
+    unset POWER_IR_FOLDER
   fi
-  POWER_ODB="$DATABASE" POWER_SDC=sdc/func.sdc POWER_SPEF="$SPEF" POWER_SAIF=$OUT/$run.saif \
+  POWER_CORNER=typical POWER_ODB="$DATABASE" POWER_SDC=sdc/func.sdc POWER_SPEF="$SPEF" POWER_SAIF=$OUT/$run.saif \
     openroad -no_splash -no_init -threads 1 -exit checks/power/power.tcl > $OUT/$run.power.log 2>&1 &
 done
-unset POWER_IR_FOLDER POWER_IR_SOURCES
+unset POWER_IR_FOLDER
+
+# the workload at the slow corner starts when a typical run ends, to keep within the thread count
+while [ $(jobs -rp | wc -l) -ge $THREADS ]; do
+  wait -n
+done
+POWER_CORNER=slow POWER_ODB="$DATABASE" POWER_SDC=sdc/func.sdc POWER_SPEF="$SLOW_SPEF" POWER_SAIF=$OUT/workload.saif \
+  openroad -no_splash -no_init -threads 1 -exit checks/power/power.tcl > $OUT/workload.slow.power.log 2>&1 &
 wait
 echo "power ready after $((SECONDS - start)) s"
 
 python3 checks/power/report.py $OUT $IDLE_LIMIT $ANCHOR_LIMIT > $OUT/report.txt 2>&1
 power_status=$?
 
-# IR maps at 1.25 times full load. Static drop is linear in the current.
-IR="${POWER_IR:-$OUT/ir}"
+# Static drop of each rail at the workload's power, in sessions of their own (checks/power/ir.tcl says why),
+# fed at sign-off's feed points on the ring and at the supply pads' bond pads. From the bond pads the current
+# also crosses the pad cells, the pad ring's supply bus and the ring's stubs, which sign-off's feed points
+# leave out. Static drop is linear in the current, so the maps scale the solution to 1.25 times full load.
+SUPPLY=1.2
+ir_status=0
 cat $OUT/sources.txt >> $OUT/report.txt
-grep "^IR POWER" $OUT/workload.power.log >> $OUT/report.txt
-if [ -f "$IR/VDD.voltage.csv" ] && [ -f "$IR/VSS.voltage.csv" ]; then
-  echo "IR from $IR" >> $OUT/report.txt
-  python3 checks/power/ir_map.py "$IR" $OUT/sources.log 1.25 1.2 2.0 $OUT >> $OUT/report.txt 2>&1
-  ir_status=$?
+if grep "^IR POWER" $OUT/workload.power.log >> $OUT/report.txt; then
+  for feed in sources pads; do
+    for net in VDD VSS; do
+      POWER_ODB="$DATABASE" POWER_IR_FOLDER=$OUT/ir POWER_IR_NET=$net POWER_IR_FEED=$feed POWER_IR_VOLTS=$SUPPLY \
+        POWER_IR_SOURCES="$SOURCES" openroad -no_splash -no_init -threads 1 -exit checks/power/ir.tcl \
+        > $OUT/ir/$net.$feed.log 2>&1 &
+    done
+    wait
+  done
 else
-  echo "no VDD.voltage.csv and VSS.voltage.csv in $IR, see $OUT/workload.power.log" >> $OUT/report.txt
+  echo "IR FAIL: no power table for the grid, see $OUT/workload.power.log" >> $OUT/report.txt
   ir_status=1
 fi
+for net in VDD VSS; do
+  for feed in sources pads; do
+    voltages=$OUT/ir/$net.$feed.voltage.csv
+    title="sign-off's feed points"
+    [ $feed = pads ] && title="fed at the supply pads' bond pads"
+    if [ $feed = sources ] && [ -n "${POWER_IR:-}" ]; then
+      voltages=$POWER_IR/$net.voltage.csv
+      title="sign-off's solution"
+      echo $SOURCES | xargs -n 4 | awk -v net=$net '$1 == net { printf "%s %.3f %.3f %.3f %.3f\n", $2, $3 - 5, $4 - 5, $3 + 5, $4 + 5 }' \
+        > $OUT/ir/$net.$feed.feeds
+    elif ! grep -q "^IR SOLVED" $OUT/ir/$net.$feed.log; then
+      echo "IR FAIL: no solution for $net fed at $feed, see $OUT/ir/$net.$feed.log" >> $OUT/report.txt
+      ir_status=1
+      continue
+    fi
+    key=ir_drop_${net,,}
+    [ $feed = pads ] && key=${key}_pads
+    python3 checks/power/ir_map.py $voltages $OUT/ir/$net.$feed.feeds $net 1.25 $SUPPLY 2.0 \
+      $OUT/ir_$net$([ $feed = pads ] && echo _pads).png ${key}_pct "$title" >> $OUT/report.txt 2>&1 || ir_status=1
+  done
+done
 
 cat $OUT/report.txt
 [ $power_status -eq 0 ] || { grep -q "^POWER FAIL" $OUT/report.txt || echo "POWER FAIL"; exit 1; }

@@ -1,0 +1,96 @@
+==============================================
+Power of run F4 at the typical and slow corner
+==============================================
+
+``checks/power/run.sh`` ran on F4's final netlist and database (``build/f4/6_final.v`` and ``6_final.odb``) with
+three threads (scripts of 98dee55 with this record's changes to checks/power). Each run is its own Verilator
+simulation of the final netlist in the chip testbench, at the 8.68 ns core period, with activity taken in whole
+window periods after the engine has filled:
+
+* idle: clocks only, from 10 to 60 us after the start (50.00 us), with no window on the port;
+* anchor: one anchor's windows, one in every fourth window period, 18 windows in 72 periods (97.49 us);
+* workload: the port at line rate with every window updating an entry, 74 windows (100.20 us).
+
+OpenSTA reads the routed database, the functional SDC with propagated clocks, the parasitics and the activity
+file. The typical corner reads the typical Liberty of cells, pads and SRAMs and a nominal extraction. The slow
+corner reads the slow Liberty of cells, pads and SRAMs as the flow reads them (1.08 V, 125 C, pads at 3.0 V) and
+parasitics at maximum RC from ``flow/cirt/extract.tcl``. That SPEF matched the flow's own ``6_final.slow.spef``
+line for line apart from its date, and the nominal one matched it apart from the capacitance unit (1 against
+1.12 pF). The slow corner reuses the workload's activity file, because the simulation has no delays and its
+activity does not depend on the corner.
+
+.. code-block:: text
+
+   run        corner   window us    pins  cells mW  clock mW   SRAM mW   pads mW  total mW
+   idle       typical      50.00  386847     6.317     5.234     1.151     9.163    16.629
+   anchor     typical      97.49  386847    18.237    11.313     3.081     9.663    30.979
+   workload   typical     100.20  386847    51.310    28.715     8.535    11.148    70.992
+   workload   slow        100.20  386847    41.711    22.927     7.421     8.959    58.090
+   FIGURE full_load_core_power_mw 59.845
+   FIGURE full_load_core_power_slow_mw 49.132
+   PASS idle standard-cell power 12.31% of full load, limit 15%
+   PASS one anchor's core power 35.62% of full load, limit 40%
+
+Cells include the clock network (OpenSTA's clock group, the cells whose outputs all carry a clock), which is also
+shown alone. Core power is cells and SRAMs. Pads are the I/O cells, whose power is mostly the output pads driving
+the SDC's 10 pF at the I/O supply. The forwarded report clock's pad alone takes 9.1 mW of the workload's 11.1 mW at
+typical, and it toggles in every run.
+
+The idle figure divides standard-cell power by standard-cell power (6.317 over 51.310 mW). With SRAMs and pads in
+the divisor it would read 8.90%. The one-anchor figure divides cells and SRAMs by cells and SRAMs (21.318 over
+59.845 mW). The plan's power section gives the reasons. Both budgets are judged at the typical corner.
+
+At the slow corner the full load is 18% lower (58.090 against 70.992 mW). The same activity switches at 1.08 V
+instead of 1.2 V and the output pads at 3.0 V instead of 3.3 V. Leakage rises to 0.154 mW from 0.032 mW at
+125 C and stays below 0.3% of the total. The slow corner is therefore not the worst case for power. It is reported
+for the corner at which timing is signed off.
+
+Pin coverage
+------------
+
+.. code-block:: text
+
+   coverage   corner   activity file pins  OpenSTA annotated  no net unreached  DOUT mW
+   idle       typical    386847 of 386867   386882 of 387665     783      1408    0.000
+   anchor     typical    386847 of 386867   386882 of 387665     783      1408    0.001
+   workload   typical    386847 of 386867   386882 of 387665     783      1408    0.005
+   workload   slow       386847 of 386867   386882 of 387665     783      1408    0.004
+
+The activity file gives every instance and port pin of the netlist except 20, the bond pads of the supply pads.
+OpenSTA counts 387,665 pins and annotates all but 783, the outputs of the clock tree's load cells, which drive
+no net.
+
+Before this run, ``activity.py`` read no pin that the netlist connects by concatenation. Those are the SRAMs'
+address, data, bit-mask and BIST buses, 3,716 pins, so the activity file gave 383,131 pins and OpenSTA left 4,499
+unannotated. The power figures did not change with the fix, because OpenSTA had already given the SRAM inputs
+the activity of the nets' drivers.
+
+What each run left out
+----------------------
+
+* OpenSTA carries activity forward from its start points and does not cross the SRAMs' clock-to-output arcs.
+  The 704 DOUT pins and the 704 pins on their nets keep no activity, so the DOUT nets' switching power and the
+  input power of their loads are missing from the table. From the activity file's toggles and the extracted
+  net capacitance the switching is at most 0.005 mW (estimate). The input power of the loads was not estimated.
+* Glitches are not counted, because the simulation has no delays.
+* Pad power is at the SDC's 10 pF on every output and its driving cell on every input. It is not a
+  measured board load.
+* SRAM power is the Liberty view's energy per access of each corner, with the slow corner's own view at the slow
+  corner. No SRAM figure rests on a typical-only model.
+* The runs end at the end of their windows, so the testbench's report checks are not read here. No testbench
+  error was printed within any window.
+* The slow corner was run for the workload alone. Idle and one-anchor power were not run at the slow corner.
+
+The same script also solves the core grid at the workload's power and draws the IR maps. Those figures are not
+part of this record.
+
+Failing inputs
+--------------
+
+The check failed, as it must, on each of these inputs:
+
+* the typical SPEF given as the slow one (``POWER_SLOW_SPEF``): ``is not at maximum RC (no '*C_UNIT 1.12 PF')``,
+  ``POWER FAIL``;
+* a folder without the slow corner's power report: ``workload at slow: no power report``, ``POWER FAIL``;
+* the typical power report in place of the slow one: ``workload at slow: the power report is not of that
+  corner``, ``POWER FAIL``.
