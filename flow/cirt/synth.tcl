@@ -17,6 +17,13 @@ foreach macro $sram_masters {
 read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays that read_slang takes as memories are mapped word by word before synth, whose memory passes drop
+# constant bit lanes and join the words into one vector: the netlist then named pair_i_q[1][0] as
+# pair_i_q[0][23], and sign-off's register comparison found 232 registers differing and 764 unmatched.
+# Mapped here, every flop keeps its element and bit in its name.
+memory_collect
+memory_map
+
 # assertions and prints stay in simulation
 chformal -remove
 delete {t:$print}
