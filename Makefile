@@ -12,7 +12,7 @@ BLOCK := flow/$(FLOW_BLOCK)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
-.PHONY: all synth floorplan place cts hold route finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
+.PHONY: all synth floorplan place cts hold route eco finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -21,6 +21,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_hold.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -40,7 +41,8 @@ $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clo
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/hold.tcl))
 $(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
-$(eval $(call inputs,finish,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/eco.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,finish,$(BUILD)/5_eco.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
 
 $(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
 	yosys -q -c $(BLOCK)/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
@@ -79,6 +81,10 @@ $(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
 
 $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
 	$(OPENROAD) $(BLOCK)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+
+# the last slew and capacitance misses on the extracted parasitics, by buffers beside their drivers
+$(BUILD)/5_eco.odb: $(BUILD)/inputs/eco.sha
+	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/5_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_eco.log; exit 1)
 
 $(BUILD)/6_final.odb: $(BUILD)/inputs/finish.sha
 	$(OPENROAD) $(BLOCK)/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; exit 1)

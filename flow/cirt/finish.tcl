@@ -2,9 +2,26 @@ source [file join $::env(FLOW_DIR) lib.tcl]
 
 # Reported at the slow corner alone, with extracted parasitics. With both corners loaded the report clocks
 # mix their latencies and the stage read -3.05 ns on the report port, a figure that no single corner has.
-load_stage 5_route slow
+load_stage 5_eco slow
 
 global_connect
+
+# global_connect passes over cells marked dont_touch, such as the report clock's delay cell, whose supply pins
+# sign-off's grid item found on no net (run F6). Every standard cell's supply pin left open is joined to its
+# net here; pads and SRAMs keep what the grid script gave them.
+set supply_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set net [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    $iterm connect $net
+    $iterm setSpecial
+    incr supply_pins
+  }
+}
+puts "finish: $supply_pins open supply pins joined"
 check_placement
 check_antennas -report_file $build/reports/6_final_antenna.txt
 
