@@ -158,11 +158,26 @@ The 802 undecided points are the products and the sums that read them. The merge
 new netlist, and the command pairs them by behaviour once the array names are right, so no synthesis setting is
 needed for them.
 
+On the final netlist (run F7)
+----------------------------
+
+Run F7 built the design from synthesis to GDS with the change (c70ab75, otherwise the scripts of 5702eb1 without
+its ECO stage, which F7's checkout predates) and ran ``signoff run signoff/cirt.toml --only rtl -D flow=build/flow``
+on its final database:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 734 s
+           fail pending/*: nothing fails under the pending row cirt:rtl:*: remove the row
+           note: compared only with scan_en = 0
+           note: not a full proof: 803 of 32443 compare points rest on 20000 random cycles (u_core.u_aligner.u_interpolator.pair_i_q[0][10], ...)
+
+Every comparison item passes on the final netlist; the one failing item only asks for the pending row to go. The
+row stays in signoff/pending for as long as the whole sign-off run of record is on a build without the change
+(run F6b), and goes with the first whole run that includes it. F7's flow figures are in the run table; its other
+checks were not run.
+
 Not yet checked
 ---------------
 
-The change has not been built beyond synthesis. The final netlist, with scan and repair, and its timing,
-gate-level runs and equivalence are still to be judged. Only the flop names of the fifteen arrays and of six bits of the interpolators'
-``coefficient_q`` change. No pattern of the flow, the constraints or the sign-off configuration names them apart
-from ``buffer_dout_q[`` in the placement of the DOUT registers, which still matches. The pending row ``cirt:rtl:*`` must go once a whole run passes the item, since the command
-fails a row under which nothing fails.
+Gate-level runs, equivalence, timing and every other item of the sign-off command on F7's database, in a whole run.
