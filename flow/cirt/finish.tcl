@@ -6,7 +6,7 @@ load_stage 5_eco slow
 
 global_connect
 
-# global_connect passes over cells marked dont_touch, such as the report clock's delay cell, whose supply pins
+# global_connect passes over cells marked dont_touch (and odb refuses to connect them while they are marked), such as the report clock's delay cell, whose supply pins
 # sign-off's grid item found on no net (run F6). Every standard cell's supply pin left open is joined to its
 # net here; pads and SRAMs keep what the grid script gave them.
 set supply_pins 0
@@ -16,8 +16,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
     set net [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm connect $net
     $iterm setSpecial
+    $inst setDoNotTouch $held
     incr supply_pins
   }
 }
