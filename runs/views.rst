@@ -1,12 +1,36 @@
-=====================
-Hand-off views of F4
-=====================
+==============
+Hand-off views
+==============
 
 The hand-off views were written from the routed database of run F4 (scripts of 6642331) with
 ``make views FLOW_BUILD=build/f4 VIEWS=build/views-f4 FLOW_THREADS=3``.
 The target took 1 min 27 s and ended in ``VIEWS PASS``.
 The constraints were those of commit 98dee55, not the ones that F4 was built and judged with (see the README).
-The views of the signed database are still to be written.
+
+Run F6b, the database of the whole sign-off run of record (not signed off, see the README), was given the same
+target afterwards, ``make views FLOW_THREADS=3 VIEWS=build/views`` in its own checkout (commit 0bcd438), and
+ended in ``VIEWS PASS``; its read-back lines:
+
+.. code-block:: text
+
+   PASS cirt_chip.gds: 254922814 bytes
+   PASS cirt_chip_slow.spef: 115986301 bytes
+   PASS cirt_chip_typ.spef: 115986298 bytes
+   PASS cirt_chip_fast.spef: 115986301 bytes
+   PASS cirt_chip_func.sdc: 11803 bytes
+   PASS cirt_chip_shift.sdc: 10509 bytes
+   PASS cirt_chip_mbist.sdc: 11803 bytes
+   PASS cirt_chip.v: module cirt_chip, 35 port bits
+   PASS cirt_chip.lef: 3195.36 x 3197.88 um, 35 signal pins equal the netlist's ports, supply pins IOVDD IOVSS VDD VSS
+   PASS cirt_chip_slow.lib: 35 signal pins equal the netlist's ports, supply pins IOVDD IOVSS VDD VSS
+   note: cirt_chip_slow.lib has 64 arc sets, 2 of them from an output; outputs without an arc: rpt_data[0], rpt_data[1], rpt_data[2], rpt_data[3], rpt_data[4], rpt_data[5], rpt_data[6], rpt_data[7], rpt_valid
+   PASS cirt_chip_typ.lib: 35 signal pins equal the netlist's ports, supply pins IOVDD IOVSS VDD VSS
+   note: cirt_chip_typ.lib has 64 arc sets, 2 of them from an output; outputs without an arc: rpt_data[0], rpt_data[1], rpt_data[2], rpt_data[3], rpt_data[4], rpt_data[5], rpt_data[6], rpt_data[7], rpt_valid
+   PASS cirt_chip_fast.lib: 35 signal pins equal the netlist's ports, supply pins IOVDD IOVSS VDD VSS
+   note: cirt_chip_fast.lib has 64 arc sets, 2 of them from an output; outputs without an arc: rpt_data[0], rpt_data[1], rpt_data[2], rpt_data[3], rpt_data[4], rpt_data[5], rpt_data[6], rpt_data[7], rpt_valid
+   VIEWS PASS
+
+The rest of this record describes the F4 run, which first tried the target.
 
 How the views are made
 ----------------------
