@@ -1,10 +1,20 @@
+// a run with SDF works at the 10 ps resolution of the kit's cell models
+`ifdef TIMED
+`timescale 1ns/10ps
+`else
 `timescale 1ns/1ps
+`endif
 
 module cirt_scan_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 8192;
   localparam real SHIFT_HALF = 20.0;
+
+  // tester timing at the pins in a run with SDF, from the shift mode's constraints
+  localparam real INPUT_HOLD = 15.0;
+  localparam real INPUT_SETTLE = 20.0;
+  localparam real OUTPUT_STROBE = 30.0;
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
@@ -51,9 +61,33 @@ module cirt_scan_tb;
   int failures = 0;
   int wrong;
   int found;
+  string sdf_file = "";
+
+  // delay from each rising edge of clk_core to the changes on rpt_data, which shows whether delays took effect
+  realtime edge_time = 0;
+  realtime output_delay;
+  realtime earliest = 1e9;
+  realtime latest = 0;
+  always @(posedge clk_core)
+    edge_time = $realtime;
+  always @(rpt_data)
+    if (edge_time > 0) begin
+      output_delay = $realtime - edge_time;
+      earliest = output_delay < earliest ? output_delay : earliest;
+      latest = output_delay > latest ? output_delay : latest;
+    end
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    // the wires, then each cell's delays from a file of its own (checks/sdf/icarus_copy.py). The annotator
+    // numbers the lines of its files as one, so the wires come first to keep their own line numbers.
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+`ifdef TIMED
+`include "sdf_cells.vh"
+`endif
+      $display("annotated %s", sdf_file);
+    end
     for (int i = 0; i < CHAINS; i++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", i), value)) begin
         $display("SCAN FAIL: no length for chain %0d", i);
@@ -80,11 +114,23 @@ module cirt_scan_tb;
       #(SHIFT_HALF) clk_core = 1'b0;
     end
 
-    for (int c = 0; c < cycles; c++) begin
-      shifted_out[c] = rpt_data;
-      win_data[CHAINS-1:0] = shifted_in[c];
-      #(SHIFT_HALF) clk_core = 1'b1;
-      #(SHIFT_HALF) clk_core = 1'b0;
+    // With delays, the scan inputs are unknown from 15 to 20 ns after each rising edge of clk_core at its pin,
+    // where the tester may change them, and the outputs are strobed 10 ns ahead of the next rising edge.
+    if (sdf_file == "") begin
+      for (int c = 0; c < cycles; c++) begin
+        shifted_out[c] = rpt_data;
+        win_data[CHAINS-1:0] = shifted_in[c];
+        #(SHIFT_HALF) clk_core = 1'b1;
+        #(SHIFT_HALF) clk_core = 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < cycles; c++) begin
+        win_data[CHAINS-1:0] = shifted_in[c];
+        #(OUTPUT_STROBE - INPUT_SETTLE) shifted_out[c] = rpt_data;
+        #(2 * SHIFT_HALF - OUTPUT_STROBE) clk_core = 1'b1;
+        #(INPUT_HOLD) win_data[CHAINS-1:0] = 'x;
+        #(INPUT_SETTLE - INPUT_HOLD) clk_core = 1'b0;
+      end
     end
 
     for (int i = 0; i < CHAINS; i++) begin
@@ -106,6 +152,7 @@ module cirt_scan_tb;
       end
     end
 
+    $display("rpt_data changes %.3f to %.3f ns after the rising edge of clk_core", earliest, latest);
     if (failures == 0)
       $display("SCAN PASS");
     else
