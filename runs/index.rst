@@ -197,3 +197,41 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - not reached
      - not reached
      - timer_correlation.rst
+   * - F6
+     - a102f4c (RTL), 98dee55 (scripts)
+     - routed with two ECO rounds, GDS; whole sign-off killed (out of memory) after 816 s
+     - -0.457 (sign-off, slow)
+     - -58.1 (sign-off, slow)
+     - -0.161 (shift, fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 129,368
+     - 1.888
+     - closure_f6.rst
+   * - F6b
+     - a102f4c (RTL), 0bcd438 (F6's route, ECO and finish stages of e8c2a0a)
+     - ECO stage, GDS, whole sign-off with --record
+     - -0.457 (sign-off and make timing, slow)
+     - -57.6 (sign-off and make timing, slow)
+     - -0.157 (shift, fast)
+     - 0
+     - see closure_f6.rst
+     - 129,470
+     - 1.890
+     - closure_f6.rst
+   * - F7
+     - a102f4c (RTL), c70ab75 (scripts, with the array mapping in synthesis)
+     - routed with two ECO rounds, GDS; sign-off rtl only
+     - -0.570 (finish stage's own report, slow; not sign-off's)
+     - -2.0 (finish stage's own report)
+     - not judged
+     - 0
+     - 0 router violations, 0 antenna nets; not judged
+     - 128,164
+     - 1.879
+     - rtl_points.rst, closure_f6.rst
+
+Records of the project's own checks and hand-off items on a finished database, outside the table: views.rst
+(hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps
+and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan
+and MBIST with SDF delays, F4), rtl_points.rst (sign-off's register comparison, F4 and F7).

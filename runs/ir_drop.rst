@@ -1,6 +1,6 @@
-============================================
-Static IR drop of F4 at 1.25 times full load
-============================================
+================================================
+Static IR drop at 1.25 times full load (F4, F6b)
+================================================
 
 The hand-off's drop maps are taken on the routed database of run F4 (scripts of 6642331).
 Before this change the power check's own maps read 3.62% on VDD and 3.34% on VSS at 1.25 times full load.
@@ -161,7 +161,16 @@ The worst point of both rails lies in the standard-cell field at about (1380, 11
 Sign-off's solution, scaled by 1.25, reads 3% more than the check because its cell power is 62.07 mW against the check's 59.85 mW, each from its own simulation of the workload.
 Static drop is linear in the current, so every figure and map at 1.25 times full load is the full-load solution scaled by 1.25.
 
-The maps are ``runs/ir_vdd.png`` and ``runs/ir_vss.png``, at sign-off's feed points.
+The maps ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` are now those of run F6b (``make checks`` on its
+database, at sign-off's feed points, 60.04 mW of core cells):
+
+.. code-block:: text
+
+   IR VDD sign-off's feed points: 4.53 mV at 1.25 x full load, 0.38% of 1.2 V at FILLER_260_3086 (1844.64, 1349.46), within 2%
+   IR VDD fed at the supply pads' bond pads: 5.74 mV at 1.25 x full load, 0.48% of 1.2 V at FILLER_260_3086 (1844.64, 1349.46), within 2%
+   IR VSS sign-off's feed points: 3.94 mV at 1.25 x full load, 0.33% of 1.2 V at FILLER_211_2149 (1395.36, 1164.24), within 2%
+   IR VSS fed at the supply pads' bond pads: 4.49 mV at 1.25 x full load, 0.37% of 1.2 V at FILLER_211_2149 (1395.36, 1164.24), within 2%
+
 Each pixel is 5 um square and shows the worst drop of the cell pins in it, on a scale from 0 to the rail's worst drop.
 Blue squares are the feed points, the green cross is the worst pin, and grey holds no cell pin (the SRAMs and the empty die).
 
