@@ -8,8 +8,9 @@ and it replaces the hub board's FPGA with the same pinout and report timing. The
 tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
 specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Each figure below names the run that produced it or the constraint file that sets it. Run F4 (RTL a102f4c,
-scripts 6642331) is the latest complete build. The design is not signed off (Known limits and open items).
+Each figure below names the run that produced it or the constraint file that sets it. Run F6b (RTL a102f4c,
+checkout 0bcd438) is the build of the whole sign-off run of record; figures of run F4 (scripts 6642331), an
+earlier build of the same RTL, are named as such. The design is not signed off (Known limits and open items).
 
 
 Pads and supplies
@@ -560,17 +561,18 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
-LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode (func, shift and
-mbist). They were written on run F1 and not yet on run F4.
+LEF, Liberty at the slow, typical and fast corners (each from its own RC corner, without a driving cell on the
+clock ports), the netlist, SPEF at each corner and the SDC of each mode (func, shift and mbist), and reads the LEF
+and Liberty back against the netlist's ports. On run F6b it ended in VIEWS PASS. The Liberty views carry no arcs
+for ``rpt_data`` and ``rpt_valid``, since their clock is generated inside the chip: time the report port from the
+netlist, SPEF and SDC.
 
 
 Known limits and open items
 ===========================
 
-The design is not signed off. The whole sign-off run on run F4 ended in SIGNOFF FAIL with 22 checks passed. Its
-drc check failed only on a pending row that no longer matched anything, and its sdc check on a bound of the
-functional constraints that has since been withdrawn. The items that stay open are listed below with their latest
-figures.
+The design is not signed off. The whole sign-off run of record, on run F6b, ended in SIGNOFF FAIL with 24 checks passed, DRC and LVS among them; the record check failed only on a pending row that its own run made obsolete. The items that
+stay open are listed below with their figures from that run.
 
 .. list-table::
    :header-rows: 1
@@ -579,42 +581,26 @@ figures.
    * - Item
      - State
    * - Core clock setup
-     - Not met at the slow corner. Run F4 as built reads −0.906 ns on 139 endpoints, the correlator's product
-       registers. Judged with the committed constraints it reads −2.254 ns on 155 endpoints, the scan inputs'
-       functional paths from ``win_data`` to scan-data pins.
-   * - Report port
-     - −0.302 ns against the 7.8 ns output budget on 3 of 10 endpoints (run F4).
-   * - Hold
-     - −0.041 ns at the fast corner on one scan-data pin, in func and shift (run F4).
-   * - Scan input hold in shift
-     - With the earlier tester timing, the inputs needed about 3 ns of delay against a core clock tree of about
-       3.8 ns, while the functional crossing bound of 8.68 ns less the 5.9 ns input delay leaves 2.8 ns. The
-       shift constraints now move the input change to 15 to 20 ns after the edge (Scan) for this reason. Run F4
-       was built and judged with the earlier timing (inputs changing 1.0 to 10 ns after the edge), and no run
-       has been judged with the new one yet.
-   * - Slew and capacitance
-     - 117 slew misses at the slow corner (worst 3.75 ns), 15 capacitance misses (worst 387 fF), and the SRAMs'
-       BIST write enables at 0.649 ns of slew at the fast corner against 0.38 ns (run F4).
+     - Not met at the slow corner in func and mbist: −0.457 ns on 245 endpoints, the tracker's state update
+       (``rounded_addend`` to ``state_x1``), a path of about 50 cells done in one cycle. Met at typical and fast.
+   * - Hold in shift
+     - One endpoint, −0.157 ns at the fast corner and −0.015 ns at typical, from ``u_fifo.storage_q`` to
+       ``u_writer.collect_q``; a crossing with no hold check in the functional mode. Functional hold is met.
+   * - Capacitance
+     - One pin at 306.8 fF against 300 fF at the slow corner; no slew miss.
    * - Clock pin slew
-     - 4 of 9,685 clock pins at 189.38 ps at the typical corner against 150 ps, DOUT registers of the fourth
-       reference pair whose leaf buffer stands across an SRAM from them (run F4).
-   * - Static IR drop
-     - Sign-off reads 0.30% (3.6 mV) at full load. The project's maps read 3.62% on VDD and 3.34% on VSS at
-       1.25 times full load with the same solver, resistances and feed points. The two disagree by a factor of
-       about 12, and the maps are an estimate (run F4).
+     - 4 of 9,685 clock pins at 178.98 ps at the typical corner against 150 ps, DOUT registers of the fourth
+       reference pair, driven by a tree buffer about 250 um away.
    * - Routing top layer
      - A fault of the sign-off command. The 35 signal ports sit on bond pads of TopMetal2, which the check counts
        as signal wires above TopMetal1, while routing uses Metal1 to TopMetal1.
    * - Netlist against RTL
-     - The command's comparison finds 996 of 9,129 registers differing and 764 unmatched, while the equivalence
-       check passes 6 of 6 (run F3). Not resolved.
-   * - Sign-off record
-     - A whole run with ``--record`` on a build of the committed scripts is still to come.
-   * - DRC
-     - The kit's decks report nothing outside the black boxes. 756 recommended-rule markers (Pad.fR), where a bond
-       pad meets its I/O cell, are not counted by sign-off.
+     - On run F6b the command's comparison finds 997 of 9,129 registers and 7 macro inputs differing while equivalence passes: synthesis named array registers as one flat vector. The synthesis of c70ab75 maps them word by word, and on run F7's final netlist every comparison item passes.
+   * - DRC and LVS
+     - Clean on run F6b: the kit's decks report nothing outside the black boxes (756 recommended-rule markers, Pad.fR, where a bond pad meets its I/O cell, are not counted), and LVS passes 25 of 25.
    * - Size
-     - 129,186 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
-       rather than the 2.77 mm of the plan (run F4).
-   * - Hand-off views
-     - Written on run F1, not yet on run F4.
+     - 129,470 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+       rather than the 2.77 mm of the plan (run F6b).
+
+The report port meets its budget on run F6b (+0.381 ns setup at the slow corner), and the SRAMs' pins no longer
+break their slew limit.

@@ -235,3 +235,5 @@ Records of the project's own checks and hand-off items on a finished database, o
 (hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps
 and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan
 and MBIST with SDF delays, F4), rtl_points.rst (sign-off's register comparison, F4 and F7).
+
+runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F6b) and committed as written.

@@ -6,46 +6,43 @@ stored reference for its tag and anchor, merges it into that reference, updates 
 clock-offset filter and reports arrival time and quality on an 8-bit port. It is built in IHP SG13G2 at
 115.2 MHz as one flat level, `cirt_chip`: 55 pads around a core with eleven SRAM macros.
 
-![Placed layout of run F1](runs/layout.png)
+![Routed layout of run F6b: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout.png)
 
-The design is not signed off. The RTL is frozen at a102f4c (doc/plan.rst, RTL freeze). The flow now reads
-timing as sign-off does: it extracts the routed database with the technology LEF's via resistances and the
-kit's rules at maximum and minimum RC, and times each mode at each corner in a session of its own, and on run
-F3 its worst setup and hold paths equal sign-off's to the picosecond (runs/timer_correlation.rst). The route
-stage then repairs on those parasitics in the router's own session. Run F4 (scripts of 6642331) is the first
-build with that repair; `signoff run --record` ran whole on it in the modes func, shift and mbist: SIGNOFF FAIL, 22 checks passed, drc and lvs among them; failed routing (top_layer, a fault of the command), sdc, record; open slack, electrical, clocks and rtl. The table
-gives each target against the latest measured figure. F4 was built and judged with a 40 ns bound on the scan
-inputs' functional paths that sign-off's sdc item rejects against the specification's 8.68 ns limit on
-set_max_delay; that bound is withdrawn (ef0308e), and the slack row gives F4 judged with the committed
-constraints as well.
+The design is not signed off. The RTL is frozen at a102f4c (doc/plan.rst, RTL freeze). Run F6b is the
+whole `signoff run --record` of record: the frozen RTL built to GDS from a clean checkout with the scripts of
+98dee55 through routing and the ECO and finish stages of e8c2a0a (checkout commit 0bcd438, branch `run-f6b`),
+in the modes func, shift and mbist. Its verdict is SIGNOFF FAIL: 24 checks passed, drc, lvs, antenna, grid, ir, power, gatesim, mutants, sdc and goals among them; failed record (only because the pending row cirt:record had nothing left under it once --record wrote runs/signoff.csv; the row is removed); open slack, electrical, clocks, rtl and routing (top_layer, a fault of the command).
+Run F7 builds the same RTL with the synthesis of c70ab75, whose final netlist passes every item of the register
+comparison; its other checks have not been run. The run record is runs/closure_f6.rst.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
-| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | open: setup -0.906 ns at the slow corner as built and judged (139 endpoints, the correlator's product registers; F1 -2.646 ns); -2.254 ns on the scan inputs' functional paths when judged with the committed constraints (155 endpoints, sign-off --only slack on F4) | F4, 6642331 |
-| Hold at every corner | open: -0.041 ns at the fast corner (func and shift, one scan-data pin; F1 -0.251 ns); shift hold at the slow corner met (F1 -1.583 ns) | F4, 6642331 |
-| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | open: report port -0.302 ns (3 of 10 endpoints); the scan inputs' shift hold needs about 3 ns of delay against the 3.8 ns core clock tree, which the 8.68 ns crossing bound and the 5.9 ns input delay do not leave | F4, 6642331 |
-| Modes func, shift (25 MHz), mbist | one SDC each, all three timed in sign-off | F4, 6642331 |
-| Slew, capacitance and fanout within Liberty's and the SDC's limits | open: 117 slow-corner slew misses (worst 3.75 ns), 15 capacitance misses (worst 387 fF), the SRAMs' BIST write enables at 0.649 ns at fast (limit 0.38); F1 had 338, 61 and 0.571 ns | F4, 6642331 |
-| 55 pads on the stated sides | 55 pads placed; floorplan and scan check 13 of 13 | F1, 27a41b3 |
-| Core utilization 53% | 57.0% routed with tree, hold and repair cells (scripts/clock_report.tcl) | F4, 6642331 |
-| About 32,000 placed instances (estimate) | 129,186 cells routed, 87,523 synthesized; the datapath at one update per 72 cycles needs far more than the estimate | F4, 6642331 |
-| Throughput: one update per 72 cycles | 72 cycles (bench capacity run, sign-off goals pass) | F1, 27a41b3 |
-| Latency at most 200 core cycles, pad to pad | 194 cycles (bench latency run, sign-off goals pass) | F1, 27a41b3 |
-| Full-load power | 73.05 mW, typical corner, workload activity on the final netlist (sign-off power); 70.99 mW in checks/power | F4, 6642331 |
-| Static IR drop within 2% per rail at 1.25 times full load | open: 0.30% (3.6 mV) at full load in sign-off ir; the project's maps (checks/power) read 3.62% on VDD and 3.34% on VSS at 1.25 times full load with the same solver, resistances and feed points, so the two disagree by a factor of about 12 and the maps are an estimate | F4, 6642331 |
-| Idle standard-cell power at most 15% of full load | 12.31% (workload 51.31 mW, idle 6.32 mW of standard cells, typical corner; checks/power on the final netlist) | F4, checks/power |
-| One anchor at most 40% of full-load core power | 35.62% (cells and SRAMs, typical corner; checks/power on the final netlist) | F4, checks/power |
-| At least 90% of flops behind clock gates | passes (checks/clock_gating, final netlist) | F4, checks/clock_gating |
-| Scan: eight chains, win_data to rpt_data | 1,208 to 1,209 flops a chain, all shift a pattern unchanged (checks/scan, final netlist) | F4, checks/scan |
-| MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (checks/mbist, final netlist) | F4, checks/mbist |
-| No control output unknown after reset | passes on the final netlist (checks/fourstate) | F4, checks/fourstate |
-| Clock insertion delay, slow corner | clk_core 3.38 to 4.36 ns, win_clk 1.99 to 2.17 ns, ring_clk 2.31 to 2.72 ns, clk_rpt 5.14 to 5.28 ns (scripts/clock_report.tcl) | F4 |
-| Clock-pin slew at most 150 ps at typical | open: 4 of 9,685 pins at 189.38 ps, DOUT registers whose leaf buffer stands across an SRAM from them | F4, 6642331 |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes (25 of 25); DRC passes: the kit's decks report nothing outside the black boxes (756 recommended-rule markers, Pad.fR, where a bond pad meets its I/O cell, are not counted by sign-off); the router checker is clean; the routing top_layer item stays open as a fault of the command (the bond pads are TopMetal2) | F4, 6642331 |
-| Netlist matches the RTL | open: the command's comparison finds 996 of 9,129 registers differing while equiv passes (6 of 6); 764 registers are unmatched | F3 |
-| Mutants caught at least 26 of 30 | 26 of 30, control 16 of 20 | F4, 027c6cb |
-| Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | written by `make views` on F1, not yet on F4 | F1, 27a41b3 |
-| Coverage at 90% of lines and branches | passes (3 of 3) | F4, 027c6cb |
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | open: setup -0.457 ns in func and mbist at the slow corner, 245 endpoints (57.6 ns in all) on the tracker's one-cycle state update, a path of about 50 cells with no long wire; met at typical and fast (F4 -0.906 ns) | F6b, 0bcd438 |
+| Hold at every corner | open: one shift-mode endpoint, -0.157 ns fast and -0.015 ns typical (FIFO storage to the writer, a crossing in func that the ECO stages check only in func); func and mbist hold met | F6b, 0bcd438 |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | met: report port +0.381 ns setup at the slow corner and at least +7.04 ns hold (F4 -0.302 ns); port budgets, sdc and constrained pass | F6b, 0bcd438 |
+| Modes func, shift (25 MHz), mbist | one SDC each, all three timed in sign-off; the tester changes scan inputs 15 to 20 ns after the clock edge (sdc/shift.sdc) | F6b, 0bcd438 |
+| Slew, capacitance and fanout within Liberty's and the SDC's limits | open: one capacitance miss, place26018/X 306.8 fF against 300 fF at the slow corner; no slew miss (F4: 117 slew and 15 capacitance misses, SRAM BIST enables 0.649 ns at fast) | F6b, 0bcd438 |
+| 55 pads on the stated sides | 55 pads placed; the floorplan and scan check passes in CI on CI's own placement | F6b, 0bcd438; CI |
+| Core utilization 53% | 57.1% routed with tree, hold, repair and ECO cells (scripts/clock_report.tcl) | F6b, 0bcd438 |
+| About 32,000 placed instances (estimate) | 129,470 cells routed; the datapath at one update per 72 cycles needs far more than the estimate | F6b, 0bcd438 |
+| Throughput: one update per 72 cycles | 72 cycles (bench capacity run, sign-off goals) | F6b, 0bcd438 |
+| Latency at most 200 core cycles, pad to pad | 194 cycles (bench latency run, sign-off goals) | F6b, 0bcd438 |
+| Full-load power | 71.19 mW at the typical corner: standard cells 51.50 (29.05 of it clock network), SRAMs 8.54, pads 11.16; 58.25 mW at the slow corner; workload activity on the final netlist with extracted parasitics (checks/power; sign-off power passes) | F6b, checks/power |
+| Static IR drop within 2% per rail at 1.25 times full load | VDD 4.53 mV (0.38%), VSS 3.94 mV (0.33%) at sign-off's feed points; fed at the bond pads 0.48% and 0.37% (checks/power maps runs/ir_vdd.png, runs/ir_vss.png; sign-off ir passes). The earlier factor of 12 was the project's analysis counting each cell twice (runs/ir_drop.rst) | F6b, checks/power |
+| Idle standard-cell power at most 15% of full load | 12.70% (idle 6.54 mW of standard cells against 51.50 mW, clock network in both, typical corner) | F6b, checks/power |
+| One anchor at most 40% of full-load core power | 35.77% (cells and SRAMs, typical corner) | F6b, checks/power |
+| At least 90% of flops behind clock gates | 97.11% (9,405 of 9,685 flops) | F6b, checks/clock_gating |
+| Scan: eight chains, win_data to rpt_data | 8 chains of 1,208 or 1,209 flops shift a pattern unchanged (zero delay) | F6b, checks/scan |
+| MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay) | F6b, checks/mbist |
+| No control output unknown after reset | passes on the final netlist | F6b, checks/fourstate |
+| Clock insertion delay, slow corner | clk_core 3.54 to 4.48 ns (spread 0.94 ns), win_clk 2.12 to 2.16 ns, ring_clk 2.31 to 2.72 ns, clk_rpt 5.21 to 5.33 ns (scripts/clock_report.tcl) | F6b |
+| Clock-pin slew at most 150 ps at typical | open: 4 of 9,685 pins at 178.98 ps, DOUT registers of the fourth reference pair that a tree buffer drives across about 250 um of wire (F4 189.38 ps) | F6b, 0bcd438 |
+| DRC and LVS clean, GDS with seal ring and fill | DRC passes (3 of 3: the kit's decks report nothing outside the black boxes; 756 recommended-rule markers where a bond pad meets its I/O cell are not counted) and LVS passes (25 of 25); antenna, grid, ir, macros and routing rules pass; the routing top_layer item stays open as a fault of the command (the bond pads are TopMetal2) | F6b, 0bcd438 |
+| Netlist matches the RTL | open on F6b: 997 of 9,129 registers and 7 macro inputs differ, a naming fault of its synthesis (runs/rtl_points.rst); fixed in c70ab75, and on run F7's final netlist every comparison item passes | F6b, F7 |
+| Mutants caught at least 26 of 30 | passes (sign-off mutants) | F6b, 0bcd438 |
+| Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | written by `make views` and read back: VIEWS PASS; the Liberty views carry no arcs for the report port's data outputs, whose clock is generated inside (runs/views.rst) | F6b, 0bcd438 |
+| MBIST and scan with the final database's delays (SDF) | scan shift of all 8 chains at 25 MHz and MBIST of all 11 SRAMs at 115.2 MHz pass with SDF delays at slow and fast, through a copy of the SDF rewritten for Icarus 13 (plain instance names, unconditional delays); the SDF as OpenROAD writes it fails in Icarus 13 (runs/timed_simulation.rst); not yet run on F6b | F4, checks/sdf |
+| Coverage at 90% of lines and branches | passes (3 of 3) | F6b, 0bcd438 |
 
 What is closed and what is open is kept in `signoff/pending` (items of the sign-off command) and in the run
 records under `runs/`.
@@ -80,12 +77,14 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
+| `make eco` | the ECO stage on the routed database: buffers beside the drivers of nets over a slew or capacitance limit on the extracted parasitics |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
-| `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode |
+| `make views` | hand-off views of the finished database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode), read back against the netlist's ports |
 | `python3 model/make_cases.py` | writes the bench vectors |
 | `bash checks/fourstate/run.sh [netlist]` | four-state reset simulation in Icarus |
 | `bash checks/mbist/run.sh [netlist]` | MBIST through the ring, clean and with a stuck DOUT bit on each SRAM |
-| `bash checks/scan/run.sh netlist` | scan shift through every chain |
+| `bash checks/scan/run.sh netlist` | scan shift through every chain; `SCAN_SDF=file` with delays |
+| `bash checks/sdf/run.sh database folder` | SDF of each mode at the slow and fast corners, for the timed scan and MBIST runs (`MBIST_SDF=file`) |
 | `bash checks/clock_gating/run.sh netlist` | share of flops behind clock gates |
 | `bash checks/power/run.sh [netlist] [database]` | idle and one-anchor power against full load, IR maps |
 
@@ -102,6 +101,8 @@ Each was seen to fail once on a bad input, as listed. They measure only what the
 | `checks/mbist` | a scratch copy with the pair select held at bank 0 (wrong fail flags), and a netlist with one DOUT bit cut |
 | `checks/scan` | a netlist copy with one scan connection moved, and a wrong expected length |
 | `checks/clock_gating` | a netlist with its gates replaced by buffers, and a raised target |
-| `checks/power` | an activity file that annotates nothing, and a tightened limit |
+| `checks/power` | an activity file that annotates nothing, and a tightened limit; the typical SPEF given as the slow corner's; an IR voltage file with an unparsed line, an empty feed file, a cell table naming a missing cell, and a limit tightened to 0.3% |
+| `scripts/check_views.tcl` | a LEF with one pin deleted, a missing SDC and Liberty, an input turned to an output in a Liberty, a netlist with a changed port |
+| `checks/sdf` | the SDF script without a SPEF and with a broken one; an annotation log of a design without its cells; an SDF with no delays (scan timed out, MBIST flags set) |
 | `scripts/clock_report.tcl` | the placed database of run P8, which has no clock tree |
 | `model/test_model.py` | each test with a perturbed expected value |
