@@ -13,7 +13,9 @@ whole `signoff run --record` of record: the frozen RTL built to GDS from a clean
 98dee55 through routing and the ECO and finish stages of e8c2a0a (checkout commit 0bcd438, branch `run-f6b`),
 in the modes func, shift and mbist. Its verdict is SIGNOFF FAIL: 24 checks passed, drc, lvs, antenna, grid, ir, power, gatesim, mutants, sdc and goals among them; failed record (only because the pending row cirt:record had nothing left under it once --record wrote runs/signoff.csv; the row is removed); open slack, electrical, clocks, rtl and routing (top_layer, a fault of the command).
 Run F7 builds the same RTL with the synthesis of c70ab75, whose final netlist passes every item of the register
-comparison; its other checks have not been run. The run record is runs/closure_f6.rst.
+comparison; its other checks have not been run. The run record is runs/closure_f6.rst. No release is made while the design is
+not signed off: main's scripts now hold the synthesis of c70ab75, which no whole run has judged yet, and F6b's
+build passed through an ECO and finish stage added after its routing started, so it is not one run of one commit.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
