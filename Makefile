@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-export FLOW_THREADS ?= 8
+# every stage runs at this thread count; the router repeats its result exactly only at the same count
+export FLOW_THREADS ?= 12
 export FLOW_BLOCK := cirt
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_BUILD ?= build/flow
@@ -41,7 +42,7 @@ $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clo
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/hold.tcl))
 $(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
-$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/eco.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/eco.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
 $(eval $(call inputs,finish,$(BUILD)/5_eco.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
 
 $(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
@@ -82,7 +83,8 @@ $(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
 $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
 	$(OPENROAD) $(BLOCK)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 
-# the last slew and capacitance misses on the extracted parasitics, by buffers beside their drivers
+# the last slew, capacitance, clock-slew, setup and hold misses on the extracted parasitics, judged in every
+# mode at both corners (flow/cirt/eco.tcl)
 $(BUILD)/5_eco.odb: $(BUILD)/inputs/eco.sha
 	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/5_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_eco.log; exit 1)
 

@@ -1,8 +1,11 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 source [file join $block_dir query.tcl]
 
-# ECO on the routed database: a buffer beside the driver of every net that still breaks a slew or capacitance
-# limit on the extracted parasitics, then an incremental route of the touched nets.
+# ECO on the routed database, judged on its extracted parasitics: a buffer beside the driver of every net
+# that still breaks a slew or capacitance limit or comes within a tenth of it, delay cells before the data
+# pins that miss hold in any mode at either corner, and a clock buffer beside the registers that a clock
+# net reaches from far away; then an incremental route of the touched nets, and a second round of driver
+# buffers if the new extraction still finds a miss.
 #
 # The route stage's repair_design judges a net by its own wire estimate. On run F4 it reported the net
 # u_core.reference_din[169] repaired, while the extraction gave it 225 fF on an o21ai_1, the largest size of
@@ -12,6 +15,7 @@ load_stage 5_route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -25,28 +29,14 @@ proc electrical_misses {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 lassign [electrical_misses] slew_before capacitance_before
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_eco_before.txt
 
-# the pins over a limit, read back from the report; a line that names a pin and is not a miss stops the stage
-set pins {}
-set channel [open $build/reports/5_eco_before.txt]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)$} $line -> pin]} {
-    lappend pins $pin
-  } elseif {[regexp {^\S+/\S+\s} $line]} {
-    error "eco: unread line in the electrical report: $line"
-  }
-}
-close $channel
-
-# The report port's pads drive the board at their outside pins, which sign-off holds to the pads' tables
-# ([[timing.macro_pin]]); those pins have no net inside the chip to buffer.
 set instances {}
 foreach inst [$block getInsts] {
   dict set instances [plain_name $inst] $inst
 }
-set nets {}
-foreach pin [lsort -unique $pins] {
+
+proc find_iterm {pin} {
+  global instances
   set cut [string last / $pin]
   set name [string range $pin 0 [expr {$cut - 1}]]
   set term [string range $pin [expr {$cut + 1}] end]
@@ -54,107 +44,670 @@ foreach pin [lsort -unique $pins] {
     error "eco: no instance $name for pin $pin"
   }
   set inst [dict get $instances $name]
-  if {[[$inst getMaster] isPad] && $term eq "pad"} continue
-  set iterm [$inst findITerm $term]
+  return [list $inst $term [$inst findITerm $term]]
+}
+
+proc sta_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+}
+
+# The pins over a limit or within the margin of it, read from the worst 5,000 pins of each check; a line
+# that names a pin and can't be read stops the stage. Sign-off of run F6b found place26018/X at 306.8 fF
+# (limit 300), a net that this stage's own extraction had put just under the limit before its reroute.
+set electrical_margin 0.9
+proc electrical_nets {report margin} {
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $report
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+      if {$value > $margin * $limit} {
+        lappend pins $pin
+      }
+    } elseif {[regexp {^\S+/\S+\s} $line]} {
+      error "eco: unread line in the electrical report: $line"
+    }
+  }
+  close $channel
+
+  # The report port's pads drive the board at their outside pins, which sign-off holds to the pads' tables
+  # ([[timing.macro_pin]]); those pins have no net inside the chip to buffer.
+  set nets {}
+  foreach pin [lsort -unique $pins] {
+    lassign [find_iterm $pin] inst term iterm
+    if {[[$inst getMaster] isPad] && $term eq "pad"} continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# a buffer beside each net's driver takes the loads; at a pad or an SRAM it stands at the driving pin
+proc buffer_drivers {nets round} {
+  global block
+  set count 0
+  set touched {}
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: net $name has no driver"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isPad]} {
+      lassign [pad_core_point $driver_inst] x y
+    } elseif {[[$driver_inst getMaster] isBlock]} {
+      lassign [pin_side_point $driver_inst [[$driver getMTerm] getName]] x y
+    } else {
+      lassign [$driver_inst getLocation] x y
+    }
+    incr count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco${round}_driver_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block eco${round}_driver_net_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    dict set touched $name $net
+    dict set touched [$branch getName] $branch
+  }
+  return [list $count $touched]
+}
+
+# Registers whose clock pin's slew at the slow corner exceeds 0.165 ns get a clock buffer of their own
+# beside them. Sign-off of run F6b found four DOUT registers of the fourth reference pair at 178.98 ps at
+# the typical corner (at most 150): their tree buffer stood 250 um away, across an SRAM. This stage's
+# extraction gave those pins 0.227 ns at the slow corner, so 150 ps typical is about 0.19 ns slow, and
+# 0.165 ns keeps a margin of about an eighth; the next pins, DOUT registers of the second pair, read
+# 0.189 ns. The buffer stands at the middle of the registers over the limit, which may spread over up to
+# 300 um (171 um at those four). It adds its delay to their clock, which their SRAM read paths, the binding
+# ones, can take; a register whose own paths have less than 0.3 ns is left.
+set clock_slew_slow 0.165
+set clock_reach 300.0
+proc far_clock_sinks {} {
+  global block clock_slew_slow clock_reach
+  set far {}
+  foreach pin [get_pins */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_slow} continue
+    lassign [find_iterm [get_full_name $pin]] inst term iterm
+    if {[[$inst getMaster] isBlock] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    # the buffer makes the register's clock later: its own paths keep 0.3 ns for it
+    set from [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+    if {[llength $from] && [get_property [lindex $from 0] slack] < 0.3} {
+      puts [format "eco: clock pin %s at %.3f ns of slew: its register's paths have %.3f ns; left as it is" \
+        [get_full_name $pin] $slew [get_property [lindex $from 0] slack]]
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    dict lappend far [$net getName] [list $iterm $x $y $slew]
+  }
+  set count 0
+  set touched {}
+  dict for {name sinks} $far {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: clock net $name has no driver"
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set xs [lmap entry $sinks {lindex $entry 1}]
+    set ys [lmap entry $sinks {lindex $entry 2}]
+    set worst [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 3}]]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $clock_reach} {
+      puts [format "eco: clock net %s: %d registers up to %.3f ns of slew spread over %.0f um; left as it is" $name [llength $sinks] $worst $span]
+      continue
+    }
+    set cx [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+    set cy [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    incr count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_$count]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block eco_clock_net_$count]
+    $branch setSigType CLOCK
+    foreach entry $sinks {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    puts [format "eco: clock net %s: buffer beside %d registers up to %.3f ns of slew, %.0f um from the driver" \
+      $name [llength $sinks] $worst [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}]]
+    dict set touched $name $net
+    dict set touched [$branch getName] $branch
+  }
+  return [list $count $touched]
+}
+
+# Hold and setup endpoints in every mode at both corners, each read in a session of its own
+# (flow/cirt/eco_timing.tcl), three at a time. The route stage's repair reads func alone with both corners
+# loaded; sign-off of run F6b then found one shift-mode endpoint at -0.157 ns fast, u_fifo.storage_q into
+# u_writer.collect_q, where the scan clock reaches the window domain's registers through the test clock
+# mux 0.75 ns before the writer's. Returns two dicts: hold, pin -> {slack mode corner} of its worst mode
+# and corner, of every pin below 1 ns in any; setup, pin -> {slack mode corner} of every pin below the
+# setup margin, and q, "pin mode" -> the worst setup slack from that register's clock pin in that mode at
+# the slow corner.
+set hold_margin 0.05
+set hold_list 1.0
+set setup_margin 0.05
+proc timing_lists {db spef label} {
+  global build threads block_dir hold_list setup_margin
+  set jobs {}
+  foreach {mode corner} {shift fast func fast mbist fast shift slow func slow mbist slow} {
+    lappend jobs [list $mode $corner $build/reports/5_eco_timing_${label}_${mode}_$corner]
+  }
+  set share [expr {max(1, $threads / 3)}]
+  for {set first 0} {$first < [llength $jobs]} {incr first 3} {
+    set pids {}
+    foreach job [lrange $jobs $first [expr {$first + 2}]] {
+      lassign $job mode corner out
+      file delete $out.hold $out.setup
+      set ::env(ECO_DB) $db
+      set ::env(ECO_SPEF) $spef
+      set ::env(ECO_MODE) $mode
+      set ::env(ECO_CORNER) $corner
+      set ::env(ECO_HOLD_LIST) $hold_list
+      set ::env(ECO_SETUP_MARGIN) $setup_margin
+      set ::env(ECO_OUT) $out
+      lappend pids [exec openroad -exit -no_init -threads $share [file join $block_dir eco_timing.tcl] \
+        > $build/logs/5_eco_timing_${label}_${mode}_$corner.log 2>@1 &]
+    }
+    foreach pid $pids {
+      while {![catch {exec ps -o stat= -p $pid} state] && ![string match Z* [string trim $state]]} {
+        after 2000
+      }
+    }
+  }
+  set hold {}
+  set setup {}
+  set q {}
+  foreach job $jobs {
+    lassign $job mode corner out
+    foreach kind {hold setup} {
+      if {![file exists $out.$kind]} {
+        error "eco: the timing session $mode $corner wrote no $kind list, see $build/logs/5_eco_timing_${label}_${mode}_$corner.log"
+      }
+      set channel [open $out.$kind]
+      set lines [split [string trim [read $channel]] "\n"]
+      close $channel
+      if {[lindex $lines end] ne "complete"} {
+        error "eco: the $kind list of $mode $corner is cut short"
+      }
+      foreach line [lrange $lines 0 end-1] {
+        if {$kind eq "hold" && [regexp {^(\S+) (-?[0-9.]+)$} $line -> pin slack]} {
+          if {![dict exists $hold $pin] || $slack < [lindex [dict get $hold $pin] 0]} {
+            dict set hold $pin [list $slack $mode $corner]
+          }
+        } elseif {$kind eq "setup" && [regexp {^(\S+) (-?[0-9.]+) (\S+)$} $line -> pin slack from]} {
+          if {![dict exists $setup $pin] || $slack < [lindex [dict get $setup $pin] 0]} {
+            dict set setup $pin [list $slack $mode $corner]
+          }
+          if {$corner eq "slow"} {
+            dict set q [list $pin $mode] $from
+          }
+        } else {
+          error "eco: unread line in $out.$kind: $line"
+        }
+      }
+    }
+  }
+  return [list $hold $setup $q]
+}
+
+# Delay cells before each hold endpoint's data pin, enough to lift it over the hold margin at the fast
+# corner (about 0.2 ns each fast, 0.7 slow, from the kit's tables), where the setup slack at that pin can
+# take their slow delay; an endpoint that can't is left and reported.
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_cell_fast 0.2
+set hold_cell_slow 0.7
+set hold_count 0
+proc delay_before {pin slack why} {
+  global block hold_cell hold_cell_fast hold_cell_slow hold_margin hold_count
+  lassign [find_iterm $pin] inst term iterm
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: no net on pin $pin"
+    error "eco: no net on hold endpoint $pin"
+  }
+  set cells [expr {int(ceil(($hold_margin - $slack) / $hold_cell_fast))}]
+  set setup [lindex [find_timing_paths -to [sta_pin $pin] -path_delay max] 0]
+  set setup_slack [expr {$setup eq "" ? 1e3 : [get_property $setup slack]}]
+  if {$setup_slack < $cells * $hold_cell_slow + 0.2} {
+    puts [format "eco: hold at %s %.3f ns (%s) needs %d delay cells, setup slack %.3f ns; left as it is" \
+      $pin $slack $why $cells $setup_slack]
+    return {}
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lassign [pin_side_point $inst $term] x y
+  } else {
+    lassign [$inst getLocation] x y
   }
   set net [$iterm getNet]
-  if {[$net getSigType] ne "SIGNAL"} continue
-  dict set nets [$net getName] $net
+  set touched [list [$net getName] $net]
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    incr hold_count
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $hold_cell] eco_hold_$hold_count]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block eco_hold_net_$hold_count]
+    $iterm disconnect
+    $iterm connect $branch
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $branch
+    lappend touched [$branch getName] $branch
+    set net $branch
+  }
+  puts [format "eco: hold at %s %.3f ns (%s): %d delay cells, setup slack %.3f ns" $pin $slack $why $cells $setup_slack]
+  return $touched
 }
+
+proc hold_delays {hold} {
+  global hold_margin
+  set pins 0
+  set touched {}
+  dict for {pin entry} $hold {
+    lassign $entry slack mode corner
+    if {$slack >= $hold_margin} continue
+    if {[string first / $pin] < 0} {
+      puts "eco: hold at port $pin, $slack ns ($mode $corner); left as it is"
+      continue
+    }
+    set made [delay_before $pin $slack "$mode $corner"]
+    if {[llength $made]} {
+      incr pins
+      set touched [dict merge $touched $made]
+    }
+  }
+  return [list $pins $touched]
+}
+
+# The scan data and enable pins of the registers that took a later clock: on F6b's database the chains broke
+# hold at ten of their scan data pins by up to 0.062 ns, which the first trial of this stage had not read.
+# Their hold, read in func at both corners with the chains in, is mended by delay cells on the scan path.
+proc scan_pin_holds {} {
+  global skewed hold_margin
+  set pins 0
+  set touched {}
+  foreach pin [lsort -unique $skewed] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach term {SCD SCE} {
+      set sta [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]/$term]
+      if {![llength $sta]} continue
+      set slack [get_property $sta slack_min]
+      if {$slack eq "" || $slack >= $hold_margin} continue
+      set made [delay_before $name/$term $slack "func, after the clock chain"]
+      if {[llength $made]} {
+        incr pins
+        set touched [dict merge $touched $made]
+      }
+    }
+  }
+  return [list $pins $touched]
+}
+
+# Setup endpoints that miss in func or mbist at the slow corner take a later clock where the register's
+# own paths and the hold at its data pin can give the time: a chain of buffers or delay cells on the
+# registers' clock pins, beside them. Sign-off of run F6b found 245 endpoints at up to -0.457 ns, the
+# tracker's state registers behind the rounded adder and its saturation (about 50 cells), whose launching
+# registers, behind two clock gates, are clocked about 0.35 ns after them, and the DOUT registers of the
+# third and fourth reference pairs behind their SRAMs' read paths. The paths from those registers had 0.5
+# to 5 ns to spare, but the hold at the state registers' data pins only 0.34 ns at the fast corner against
+# 0.49 ns needed at the slow one, so each chain is tried in place: the timer reads the registers' setup and
+# hold slack and the slack of the paths from them with the chain in, and a chain that breaks either is
+# taken out again. The registers of one clock net that miss share a chain.
+#
+# choices: cells, and the delay at the slow corner that each adds with a light load, from the kit's tables
+set skew_choices {
+  {sg13g2_buf_8} 0.14
+  {sg13g2_buf_2 sg13g2_buf_8} 0.28
+  {sg13g2_dlygate4sd1_1 sg13g2_buf_8} 0.38
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_8} 0.42
+  {sg13g2_dlygate4sd2_1 sg13g2_buf_8} 0.46
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_8} 0.55
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8} 0.62
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_8} 0.69
+  {sg13g2_dlygate4sd3_1 sg13g2_buf_8} 0.75
+}
+set skew_count 0
+set skewed {}
+set skew_new {}
+
+proc insert_chain {net clocks cells} {
+  global block skew_count
+  set xs {}
+  set ys {}
+  foreach clock $clocks {
+    lassign [[$clock getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set cy [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  set made {}
+  set input $net
+  foreach cell $cells {
+    incr skew_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_skew_$skew_count]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block eco_skew_net_$skew_count]
+    $branch setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $branch
+    lappend made $inst $branch
+    set input $branch
+  }
+  lappend ::skew_new [list $net $made]
+  foreach clock $clocks {
+    $clock disconnect
+    $clock connect $input
+  }
+  return $made
+}
+
+proc remove_chain {net clocks made} {
+  foreach clock $clocks {
+    $clock disconnect
+    $clock connect $net
+  }
+  foreach {inst branch} $made {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $branch
+  }
+  set ::skew_new [lrange $::skew_new 0 end-1]
+}
+
+# the nets of the chains made since the last call, and the clock nets that they hang on
+proc skew_nets {} {
+  set touched {}
+  foreach entry $::skew_new {
+    lassign $entry net made
+    dict set touched [$net getName] $net
+    foreach {inst branch} $made {
+      dict set touched [$branch getName] $branch
+    }
+  }
+  set ::skew_new {}
+  return $touched
+}
+
+# setup and hold slack at a register's data pin, the removal slack at its reset pin and the worst setup
+# slack of the paths from it, in func at both corners with the chain in (its new nets beside the registers,
+# timed without wires). The scan data pin's hold is mended after, by delay cells on the scan path.
+proc register_slacks {pin} {
+  set sta [sta_pin $pin]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set from [find_timing_paths -from [sta_pin $name/CLK] -path_delay max -group_path_count 1]
+  set q [expr {[llength $from] ? [get_property [lindex $from 0] slack] : 1000}]
+  set hold [get_property $sta slack_min]
+  set reset [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]/RESET_B]
+  if {[llength $reset]} {
+    set removal [get_property $reset slack_min]
+    if {$removal ne "" && $removal < $hold} {
+      set hold $removal
+    }
+  }
+  return [list [get_property $sta slack_max] $hold $q]
+}
+
+proc setup_skew {setup q} {
+  global block skew_choices setup_margin hold_margin
+  set groups {}
+  set left {}
+  dict for {pin entry} $setup {
+    lassign $entry slack mode corner
+    if {$corner ne "slow" || [string first / $pin] < 0} continue
+    lassign [find_iterm $pin] inst term iterm
+    if {[[$inst getMaster] isBlock]} {
+      lappend left [format "%s %.3f: an SRAM pin" $pin $slack]
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      lappend left [format "%s %.3f: no clock pin" $pin $slack]
+      continue
+    }
+    set from {}
+    foreach m {func mbist} {
+      if {[dict exists $q [list $pin $m]]} {
+        lappend from [dict get $q [list $pin $m]]
+      }
+    }
+    if {[llength $from] < 2 || "NA" in $from} {
+      lappend left [format "%s %.3f: its register's own paths are not read in both modes" $pin $slack]
+      continue
+    }
+    dict lappend groups [[$clock getNet] getName] [list $pin $clock [expr {$setup_margin - $slack}]]
+  }
+
+  set chains 0
+  set cells 0
+  set mended 0
+  dict for {name members} $groups {
+    set net [$block findNet $name]
+    set index 0
+    set last_short ""
+    while {[llength $members] && $index < [llength $skew_choices] / 2} {
+      set need [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
+      # the first choice whose delay covers the largest need of the group, or the largest
+      while {$index < [llength $skew_choices] / 2 - 1 && [lindex $skew_choices [expr {2 * $index + 1}]] < $need} {
+        incr index
+      }
+      set choice [lindex $skew_choices [expr {2 * $index}]]
+      set clocks [lmap member $members {lindex $member 1}]
+      set made [insert_chain $net $clocks $choice]
+      set broken {}
+      set short 0
+      foreach member $members {
+        lassign $member pin clock need_member
+        lassign [register_slacks $pin] setup_now hold_now q_now
+        if {$hold_now < $hold_margin || $q_now < 0.1} {
+          lappend broken [list $member $setup_now $hold_now $q_now]
+        } elseif {$setup_now < 0} {
+          incr short
+        }
+      }
+      if {![llength $broken] && (!$short || $index == [llength $skew_choices] / 2 - 1)} {
+        foreach member $members {
+          lappend ::skewed [lindex $member 0]
+        }
+        incr chains
+        incr cells [llength $choice]
+        incr mended [expr {[llength $members] - $short}]
+        puts "eco: clock net $name: [join $choice { and }] before [llength $members] registers, $short still short"
+        break
+      }
+      remove_chain $net $clocks $made
+      if {[llength $broken] && $last_short ne ""} {
+        # a longer chain breaks a register: the last chain that broke none stays, though short
+        set choice [lindex $skew_choices [expr {2 * $last_short}]]
+        set made [insert_chain $net $clocks $choice]
+        set short 0
+        foreach member $members {
+          if {[lindex [register_slacks [lindex $member 0]] 0] < 0} {
+            incr short
+          }
+        }
+        foreach member $members {
+          lappend ::skewed [lindex $member 0]
+        }
+        incr chains
+        incr cells [llength $choice]
+        incr mended [expr {[llength $members] - $short}]
+        puts "eco: clock net $name: [join $choice { and }] before [llength $members] registers, $short still short; a longer chain breaks hold"
+        break
+      } elseif {[llength $broken]} {
+        # the registers that the chain broke leave the group, which tries the same choice again
+        foreach entry $broken {
+          lassign $entry member setup_now hold_now q_now
+          set position [lsearch -exact $members $member]
+          set members [lreplace $members $position $position]
+          lappend left [format "%s: with %s its setup slack reads %.3f, hold %.3f and its own paths %.3f" \
+            [lindex $member 0] [join $choice { and }] $setup_now $hold_now $q_now]
+        }
+      } else {
+        set last_short $index
+        incr index
+      }
+    }
+  }
+  foreach line $left {
+    puts "eco: setup at $line; left as it is"
+  }
+  return [list $cells $chains $mended [llength $left]]
+}
+
+# Only the new cells move in legalisation; the nets on any cell that moves lose their wires and are routed
+# again with the touched nets, then the diode rounds of the route stage.
+proc reroute {touched} {
+  global block build filler_cells
+  # every cell but the stage's own (named eco*) is locked while they are legalised, so that only they move
+  # and the nets of their neighbours keep their wires
+  set before {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted, $destroyed wires removed"
+  global_route -end_incremental
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # up to five diode rounds: on F6b's database three left one net (a buffer SRAM data net on Metal3,
+  # ratio 731) that sign-off's antenna check found
+  for {set round 1} {$round <= 5} {incr round} {
+    set violations [check_antennas -report_file $build/reports/5_eco_antenna.txt]
+    puts "eco antenna round $round: $violations nets"
+    if {$violations == 0} break
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin 30
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  if {$violations != 0} {
+    set violations [check_antennas -report_file $build/reports/5_eco_antenna.txt]
+  }
+  return $violations
+}
+
+proc extract_as {name} {
+  global build threads block_dir
+  save_stage $name
+  set ::env(EXTRACT_DB) $build/$name.odb
+  set ::env(EXTRACT_SPEF) $build/${name}_output
+  exec openroad -exit -no_init -threads $threads [file join $block_dir extract.tcl] > $build/logs/${name}_extract.log 2>@1
+  read_spef -corner slow $build/${name}_output.slow.spef
+  read_spef -corner fast $build/${name}_output.fast.spef
+}
+
+proc below {table limit} {
+  set count 0
+  dict for {pin entry} $table {
+    if {[lindex $entry 0] < $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set summary {}
+lassign [timing_lists $build/5_route.odb $build/5_eco_input before] hold setup q
+set electrical [electrical_nets $build/reports/5_eco_before.txt $electrical_margin]
 
 remove_fillers
 global_route -start_incremental
-set count 0
-set touched {}
-dict for {name net} $nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco: net $name has no driver"
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {![llength $loads]} continue
-  # at a pad or an SRAM the buffer stands at the driving pin, elsewhere at the driving cell
-  set driver_inst [$driver getInst]
-  if {[[$driver_inst getMaster] isPad] || [[$driver_inst getMaster] isBlock]} {
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[[$driver_inst getMaster] isPad]} {
-      lassign [pad_core_point $driver_inst] x y
-    } else {
-      lassign [pin_side_point $driver_inst [[$driver getMTerm] getName]] x y
-    }
-  } else {
-    lassign [$driver_inst getLocation] x y
-  }
-  incr count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_driver_$count]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block eco_driver_net_$count]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  dict set touched $name $net
-  dict set touched [$branch getName] $branch
-}
-puts "eco: $count driver buffers on [dict size $nets] nets over a slew or capacitance limit"
+lassign [far_clock_sinks] clock_count touched
+lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left
+lassign [buffer_drivers $electrical 1] driver_count driver_touched
+lassign [hold_delays $hold] hold_pins hold_touched
+lassign [scan_pin_holds] scan_pins scan_touched
+set touched [dict merge $touched $driver_touched $hold_touched $scan_touched [skew_nets]]
+lappend summary "round 1: $driver_count driver buffers on [dict size $electrical] nets at or over [expr {round($electrical_margin * 100)}]% of a slew or capacitance limit; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints below $setup_margin ns, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins of registers with a chain"
+set antenna_round1 [reroute $touched]
+lappend summary "round 1 reroute: $antenna_round1 nets over the antenna ratio after the diode rounds"
+extract_as 5_eco_round1
+lassign [electrical_misses] slew_round1 capacitance_round1
 
-# only the new buffers move in legalisation; the nets on any cell that moves lose their wires
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $touched] nets rerouted, $destroyed wires removed"
-global_route -end_incremental
-filler_placement $filler_cells
-global_connect
-check_placement
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# diode rounds, as in the route stage
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/5_eco_antenna.txt]
-  puts "eco antenna round $round: $violations nets"
-  if {$violations == 0} break
+# A second round on the new extraction, where a net inside the chip still misses a slew or capacitance
+# limit, or an endpoint misses setup or hold in any mode at either corner. On F6b's database the first round
+# left 3 setup endpoints (down to -0.118 ns, at a reference SRAM's data pins) and 12 hold endpoints (down to
+# -0.127 ns, at a buffer SRAM's data pin and the scan data pins of registers with a chain).
+lassign [timing_lists $build/5_eco_round1.odb $build/5_eco_round1_output round1] hold setup q
+set misses [dict size [electrical_nets $build/reports/5_eco_round1_misses.txt 1.0]]
+lappend summary "round 1 extracted: $slew_round1 slew and $capacitance_round1 capacitance misses, $misses nets inside the chip; [below $setup 0] setup and [below $hold 0] hold endpoints below 0 ns"
+if {$misses || [below $setup 0] || [below $hold 0]} {
   remove_fillers
-  repair_antennas -iterations 5 -ratio_margin 30
-  filler_placement $filler_cells
-  global_connect
-  detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  global_route -start_incremental
+  set touched {}
+  set skew_cells 0
+  set skew_chains 0
+  set skew_mended 0
+  set skew_left 0
+  if {[below $setup 0]} {
+    lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left
+  }
+  set driver_count 0
+  set electrical {}
+  if {$misses} {
+    set electrical [electrical_nets $build/reports/5_eco_round1.txt $electrical_margin]
+    lassign [buffer_drivers $electrical 2] driver_count touched
+  }
+  lassign [hold_delays $hold] hold_pins hold_touched
+  lassign [scan_pin_holds] scan_pins scan_touched
+  set touched [dict merge $touched $hold_touched $scan_touched [skew_nets]]
+  lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
+  set antenna_round2 [reroute $touched]
+  lappend summary "round 2 reroute: $antenna_round2 nets over the antenna ratio after the diode rounds"
+} else {
+  lappend summary "round 2: not needed"
 }
 
-# the figures after, on a fresh extraction of the patched database
+# the figures after, on a fresh extraction of the patched database, hold in every mode at both corners too
 save_stage 5_eco
 set ::env(EXTRACT_DB) $build/5_eco.odb
 set ::env(EXTRACT_SPEF) $build/5_eco_output
@@ -163,6 +716,24 @@ read_spef -corner slow $build/5_eco_output.slow.spef
 read_spef -corner fast $build/5_eco_output.fast.spef
 lassign [electrical_misses] slew_after capacitance_after
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_eco_after.txt
+lassign [timing_lists $build/5_eco.odb $build/5_eco_output after] hold_after setup_after q_after
+foreach {kind table} [list hold $hold_after setup $setup_after] {
+  set below 0
+  set worst ""
+  dict for {pin entry} $table {
+    if {[lindex $entry 0] < 0} {
+      incr below
+    }
+    if {$worst eq "" || [lindex $entry 0] < [lindex $worst 1]} {
+      set worst [list $pin {*}$entry]
+    }
+  }
+  lappend summary "after: $kind endpoints below 0 ns in any mode or corner: $below; worst [expr {$worst eq {} ? {none} : $worst}]"
+}
+lappend summary "after: slew misses $slew_before before, $slew_after after; capacitance misses $capacitance_before before, $capacitance_after after"
 set channel [open $build/reports/5_eco.txt w]
-puts $channel "eco: $count driver buffers; slew misses $slew_before before, $slew_after after; capacitance misses $capacitance_before before, $capacitance_after after"
+foreach line $summary {
+  puts $line
+  puts $channel "eco: $line"
+}
 close $channel

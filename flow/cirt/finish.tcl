@@ -28,6 +28,37 @@ puts "finish: $supply_pins open supply pins joined"
 check_placement
 check_antennas -report_file $build/reports/6_final_antenna.txt
 
+# Each signal port's pin is the bond pad (route stage), whose pin in the kit's LEF is a stack from Metal2 to
+# TopMetal2, and pad placement gave it the TopMetal2 rectangle. The port is named here on the same rectangle
+# of TopMetal1, the highest signal layer, which the bond pad holds as well: the layout does not change, and
+# the port no longer reads as a signal shape above TopMetal1. Supply ports keep their pins.
+set tech [ord::get_db_tech]
+set top_signal [$tech findLayer TopMetal1]
+set port_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    set on_top 0
+    foreach box $boxes {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        set on_top 1
+      }
+    }
+    if {!$on_top} continue
+    set status [$bpin getPlacementStatus]
+    set rects [lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach rect [lsort -unique $rects] {
+      odb::dbBox_create $pin $top_signal {*}$rect
+    }
+    $pin setPlacementStatus $status
+    incr port_pins
+  }
+}
+puts "finish: $port_pins port pins named on TopMetal1 of their bond pads"
+
 # The database and the DEF are written before extraction, which drops the router's patches (the sign-off
 # command's layout notes, routing). Run F1 wrote them after it, and its layout showed 95,161 Metal2 minimum-area
 # markers in the kit's deck where the router had counted none.

@@ -79,7 +79,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
-| `make eco` | the ECO stage on the routed database: buffers beside the drivers of nets over a slew or capacitance limit on the extracted parasitics |
+| `make eco` | the ECO stage on the routed database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
 | `make views` | hand-off views of the finished database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode), read back against the netlist's ports |
 | `python3 model/make_cases.py` | writes the bench vectors |
