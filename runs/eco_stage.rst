@@ -1,0 +1,121 @@
+=========================================================================
+ECO stage in every mode and corner, and the signal ports on TopMetal1
+=========================================================================
+
+Trials on run F6b's routed database (``5_route.odb`` of checkout commit 0bcd438), made before run F9, which builds
+the changed stages from a clean checkout (commit 9269110). The figures here come from the trials' own logs and from
+``signoff run --only`` on the trials' layouts; none of them is a whole sign-off run.
+
+What F6b's sign-off left
+------------------------
+
+Run F6b's whole sign-off (runs/closure_f6.rst) failed slack (setup -0.457 ns at the slow corner in func and mbist,
+245 endpoints on the tracker's state update and the DOUT registers of the third and fourth reference pairs; shift
+hold -0.157 ns at fast on one endpoint, FIFO storage into the writer), electrical (one capacitance miss, 306.8 fF
+against 300 fF), clocks (4 clock pins at 178.98 ps typical against 150 ps) and routing (top_layer).
+
+Timing of the ECO stage as sign-off reads it
+--------------------------------------------
+
+The route stage's repair loads func alone with both corners in one session. With both corners loaded a divided
+clock takes the slow corner's latency at the fast one too, and shift and mbist are never read. The ECO stage now
+reads each of the six mode and corner pairs in a session of its own (``flow/cirt/eco_timing.tcl``: that corner's
+extraction, the mode's committed SDC, propagated clocks, on-chip variation), three sessions at a time, and acts on
+the worst mode and corner of each endpoint.
+
+On F6b's routed database these sessions read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage session
+     - Sign-off of F6b
+   * - Worst setup, func, slow (ns)
+     - -0.4568
+     - -0.45684
+   * - Worst hold, shift, fast (ns)
+     - -0.161
+     - -0.157
+
+The shift hold figure is read on the routed database before the finish stage; sign-off read the finished one.
+
+What the stage does
+-------------------
+
+Driver buffers
+   A buffer beside the driver of every net at or over 90% of a slew or capacitance limit on the extracted
+   parasitics (the worst 5,000 pins of each check; a line that names a pin and can't be read stops the stage).
+   Sign-off's one capacitance miss, place26018/X at 306.8 fF, had read just under 300 fF on the stage's own
+   extraction before its reroute; the 90% margin takes such nets in.
+
+Far clock sinks
+   Registers whose clock pin reads over 0.165 ns of slew at the slow corner take a clock buffer (sg13g2_buf_8) at
+   their middle, where they spread over at most 300 um and their own paths have 0.3 ns or more. The four pins that
+   sign-off read at 178.98 ps typical read 0.227 ns slow on the stage's extraction; 150 ps typical is about
+   0.19 ns slow, and 0.165 ns keeps a margin of about an eighth.
+
+Later clocks for setup
+   The setup misses end on registers whose own paths have 0.5 to 5 ns to spare. Each clock net's missing registers
+   share a chain of one of nine choices (buffers and delay cells, 0.14 to 0.75 ns slow) on their clock pins, tried
+   in place: the chain stays only where hold at the data pin and removal at the reset pin keep 0.05 ns at both
+   corners and the paths from the register keep 0.1 ns.
+
+Hold
+   Delay cells (sg13g2_dlygate4sd3_1, about 0.2 ns fast and 0.7 ns slow each) before every data pin below 0.05 ns
+   of hold in any mode at either corner, where its setup slack takes them; and on the scan data and enable pins of
+   registers that took a chain.
+
+Incremental route
+   Every cell but the stage's own is locked while they are legalised; the touched nets lose their wires and are
+   routed again, then up to five diode rounds. A second round runs on a fresh extraction where a net inside the
+   chip still misses a limit or an endpoint misses setup or hold.
+
+Trial T1 (first version of the stage)
+-------------------------------------
+
+T1 ran the stage without the removal and scan-pin checks, without the cell lock in legalisation and with three
+diode rounds. Its first round placed 67 driver buffers, 3 clock buffers for clock slew, 160 clock chain cells in 83
+chains for all 272 setup endpoints below the margin (none left) and 3 hold delay cells; 1,560 nets were routed
+again; the diode rounds found 33, then 2, then 5 nets.
+
+After the round, on a fresh extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After T1
+   * - Setup endpoints below 0 ns (any mode, slow)
+     - 272 below the margin, worst -0.457
+     - 3, worst -0.118 (u_ref7.u_macro/A_DIN[51], func, slow)
+   * - Hold endpoints below 0 ns (any mode or corner)
+     - worst -0.161 (shift, fast)
+     - 12, worst -0.127 (u_buf1.u_macro/A_DIN[45], shift, fast); 10 of them the scan data pins of registers that
+       took a chain, down to -0.062
+   * - Slew misses (slow)
+     - 67
+     - 11, all at report pads
+   * - Capacitance misses (slow)
+     - 22
+     - 11, all at report pads
+
+The stage took about 1.5 hours at 6 threads beside other runs. ``signoff run --only`` on T1's finished layout
+failed antenna on one net, u_core.buffer_dout_q[0][100] on Metal3 at a ratio of 731, which the third diode round had
+left; its other items were not judged (the run was stopped).
+
+What changed after T1: the setup chains' hold and removal check in a session with recovery and removal enabled, a
+check of the paths from each register that takes a clock buffer for slew (the likely source of the three setup
+misses at the reference pairs' data pins), the scan-pin hold step, the lock of all other cells in legalisation, and
+five diode rounds with a final count in ``reports/5_eco.txt``. A second trial of that version was stopped before it
+ended; run F9 is its first whole run.
+
+Signal ports on TopMetal1
+-------------------------
+
+The routing check's top_layer item read the bond pads' TopMetal2 pin shapes as signal wiring above TopMetal1. The
+bond pad holds TopMetal1 over the same 70 x 70 um square, so the finish stage now names each of the 35 signal
+ports' pins on that TopMetal1 rectangle; the layout itself does not change. On F6b's finished database with only
+this change, ``signoff run --only routing`` passed 6 of 6 and noted that nothing failed under the pending row
+cirt:routing:top_layer. The row goes once a whole run passes it.
