@@ -16,6 +16,10 @@ Run F7 builds the same RTL with the synthesis of c70ab75, whose final netlist pa
 comparison; its other checks have not been run. The run record is runs/closure_f6.rst. No release is made while the design is
 not signed off: main's scripts now hold the synthesis of c70ab75, which no whole run has judged yet, and F6b's
 build passed through an ECO and finish stage added after its routing started, so it is not one run of one commit.
+Since 9269110 the ECO stage times every mode at both corners and mends setup by later clocks on the missing
+registers, hold in every mode and clock-pin slew, and the finish stage names the signal ports on TopMetal1 of
+their bond pads; trials of these on F6b's routed database are in runs/eco_stage.rst, and run F9, a whole build of
+9269110 from a clean checkout, judges them.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
