@@ -47,8 +47,17 @@ proc find_iterm {pin} {
   return [list $inst $term [$inst findITerm $term]]
 }
 
+# The instance part of a pin name is escaped for get_pins; the port part is left as it is, since a bus bit
+# such as an SRAM's A_DIN[43] matches only unescaped (run F9's second round stopped on that pin).
 proc sta_pin {name} {
-  return [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  set cut [string last / $name]
+  set inst [string range $name 0 [expr {$cut - 1}]]
+  set port [string range $name [expr {$cut + 1}] end]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $inst]/$port]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $name"
+  }
+  return $pin
 }
 
 # The pins over a limit or within the margin of it, read from the worst 5,000 pins of each check; a line
