@@ -119,3 +119,43 @@ bond pad holds TopMetal1 over the same 70 x 70 um square, so the finish stage no
 ports' pins on that TopMetal1 rectangle; the layout itself does not change. On F6b's finished database with only
 this change, ``signoff run --only routing`` passed 6 of 6 and noted that nothing failed under the pending row
 cirt:routing:top_layer. The row goes once a whole run passes it.
+
+Run F9: the stage on a whole build
+----------------------------------
+
+Run F9 builds 9269110 by ``make signoff`` in a clean checkout with an empty build folder at 12 threads. Global route
+had no overflow and read +0.363 ns setup and +0.068 ns hold on its own estimate; the route stage ended at -0.362 ns
+setup on its own extraction. The ECO stage's six timing sessions then read (figures from the stage's lists in
+``reports/5_eco_timing_*``; slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage (5_route)
+     - After round 1
+   * - Setup, func and mbist, slow
+     - 46 endpoints below 0, worst -0.899, TNS -9.90
+     - 1 endpoint below 0, worst -0.017 (u_tracker.state_x0[10], its register's own paths +1.82)
+   * - Setup, shift, and every mode at fast
+     - none below 0
+     - none below 0
+   * - Hold, every mode, fast
+     - none below 0, worst +0.069
+     - 9 endpoints below 0, worst -0.180, all data and address pins of the buffer SRAMs (u_buf0, u_buf1) and one of
+       u_ref6 (-0.0002)
+   * - Hold, every mode, slow
+     - none below 0, worst +0.111
+     - 2 endpoints below 0, worst -0.066 (u_buf0 A_ADDR[2])
+   * - Slew and capacitance misses inside the chip (slow)
+     - not counted here
+     - none; 11 lines, all at the report pads, which sign-off judges against their board load
+
+Round 1 placed clock buffers beside far clock sinks on 12 clock nets, later clocks on the tracker's and the
+reference pairs' registers, and delay cells on the scan data pins of six registers that took one; 284 nets were
+routed again and the diode rounds found 7, 2, then 0 nets.
+
+Round 2 stopped before its first edit: the hold endpoint u_core.u_buf0.u_macro/A_DIN[43] is a bus bit of an SRAM
+pin, and the stage escaped its brackets, which get_pins then did not match (STA-0511). 502d9ba leaves the port part
+of a pin name unescaped, and ``make signoff`` in the same checkout, pulled to 502d9ba, ran the stage again from the
+routed database; the stages before it were not rebuilt, since their inputs did not change.
