@@ -159,3 +159,30 @@ Round 2 stopped before its first edit: the hold endpoint u_core.u_buf0.u_macro/A
 pin, and the stage escaped its brackets, which get_pins then did not match (STA-0511). 502d9ba leaves the port part
 of a pin name unescaped, and ``make signoff`` in the same checkout, pulled to 502d9ba, ran the stage again from the
 routed database; the stages before it were not rebuilt, since their inputs did not change.
+
+The second attempt ran both rounds (``reports/5_eco.txt``, the stage's own summary lines):
+
+.. code-block:: text
+
+   eco: round 1: 83 driver buffers on 83 nets at or over 90% of a slew or capacitance limit; 11 clock buffers for clock slew; 53 clock buffers and delay cells in 31 chains for 62 of 63 setup endpoints below 0.05 ns, 0 left; hold delay cells on 0 of 0 endpoints below 0.05 ns and on 6 scan pins of registers with a chain
+   eco: round 1 reroute: 0 nets over the antenna ratio after the diode rounds
+   eco: round 1 extracted: 11 slew and 11 capacitance misses, 0 nets inside the chip; 1 setup and 9 hold endpoints below 0 ns
+   eco: round 2: 0 driver buffers on 0 nets; 9 clock buffers and delay cells in 9 chains for 9 of 9 setup endpoints, 0 left; hold delay cells on 12 of 12 endpoints below 0.05 ns and on 0 scan pins
+   eco: round 2 reroute: 0 nets over the antenna ratio after the diode rounds
+   eco: after: hold endpoints below 0 ns in any mode or corner: 0; worst {u_core.u_ref6.u_macro/A_DIN[46]} 0.0565 func fast
+   eco: after: setup endpoints below 0 ns in any mode or corner: 0; worst none
+   eco: after: slew misses 71 before, 11 after; capacitance misses 20 before, 11 after
+
+So on the stage's own extraction of its final database, read one mode and one corner a session, no endpoint misses
+setup or hold in func, shift or mbist at the slow or the fast corner (worst hold +0.0565 ns; no setup endpoint below
+the 0.05 ns margin), and the slew and capacitance misses left are the 11 report pads, which sign-off judges against
+their board load. The finish stage then named the 35 signal ports on TopMetal1 and joined 2 open supply pins.
+
+The finish stage's own timing report (``reports/6_final.txt``) reads setup -0.573 ns, TNS -2.03 ns and hold
++0.458 ns on the finished database. That report is not read the way sign-off reads it (it does not time each mode
+and corner in a session of its own), and the two readings have not been reconciled on this database: which of them
+sign-off shares is open until its slack item has run on F9.
+
+``make signoff`` then started F9's whole ``signoff run --record`` on the finished GDS. The session ended before that
+run could end (a whole run takes about two and a half hours here, DRC most of it), so F9 has no verdict, and its
+figures above are the flow's own.
