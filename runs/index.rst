@@ -230,6 +230,17 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 128,164
      - 1.879
      - rtl_points.rst, closure_f6.rst
+   * - F9
+     - 9269110, ECO stage rerun at 502d9ba (same checkout, stages before it not rebuilt)
+     - ECO stage (two rounds), finish, GDS; whole sign-off started, no verdict
+     - no endpoint below +0.05 (ECO stage, each mode and corner in its own session); -0.573 (finish stage's own report)
+     - 0 (ECO stage); -2.03 (finish stage's own report)
+     - +0.0565 (func, fast, ECO stage)
+     - 0
+     - 0 router violations, 0 antenna nets; not judged
+     - 128,394
+     - 1.883
+     - eco_stage.rst
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: views.rst
 (hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps

@@ -19,7 +19,11 @@ build passed through an ECO and finish stage added after its routing started, so
 Since 9269110 the ECO stage times every mode at both corners and mends setup by later clocks on the missing
 registers, hold in every mode and clock-pin slew, and the finish stage names the signal ports on TopMetal1 of
 their bond pads; trials of these on F6b's routed database are in runs/eco_stage.rst, and run F9, a whole build of
-9269110 from a clean checkout, judges them.
+9269110 from a clean checkout, built to GDS with its ECO stage rerun at 502d9ba: on the ECO stage's own
+extraction, read one mode and one corner a session, no endpoint misses setup or hold in any mode at either corner
+and the only slew and capacitance misses are the report pads; the finish stage's own report reads setup -0.573 ns,
+which is not reconciled with that; F9's whole sign-off run did not finish, so F9 has no verdict and the table below
+still gives F6b's figures (runs/eco_stage.rst).
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
