@@ -186,3 +186,49 @@ sign-off shares is open until its slack item has run on F9.
 ``make signoff`` then started F9's whole ``signoff run --record`` on the finished GDS. The session ended before that
 run could end (a whole run takes about two and a half hours here, DRC most of it), so F9 has no verdict, and its
 figures above are the flow's own.
+
+F9's whole sign-off run, the items that ended
+---------------------------------------------
+
+The session's time ran out while F9's whole ``signoff run --record`` was still running (drc, lvs, rtl and a few
+others had not ended), so the run has no verdict and wrote no runs/signoff.csv. The lines it had printed after
+about 28 minutes, as printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  placement    3 of 3 items passed, 92 s
+   PASS  bench        17 of 17 items passed, 95 s
+   PASS  structure    6 of 6 items passed, 100 s
+   PASS  antenna      1 of 1 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 311 s
+   PASS  crossings    13 of 13 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 317 s
+   PASS  grid         11 of 11 items passed, 391 s
+   PASS  macros       11 of 11 items passed, 534 s
+   PASS  parasitics   3 of 3 items passed, 541 s
+   FAIL  electrical   28 of 29 items passed, 543 s
+           fail pending/*: nothing fails under the pending row cirt:electrical:*: remove the row
+   FAIL  slack        57 of 58 items passed, 550 s
+           fail pending/*: nothing fails under the pending row cirt:slack:*: remove the row
+   PASS  corners      15 of 15 items passed, 557 s
+   PASS  gatesim      24 of 24 items passed, 754 s
+   PASS  constrained  26 of 26 items passed, 833 s
+   FAIL  clocks       27 of 28 items passed, 834 s
+           fail pending/slew/*: nothing fails under the pending row cirt:clocks:slew/*: remove the row
+   PASS  exceptions   3 of 3 items passed, 834 s
+   PASS  sdc          34 of 34 items passed, 835 s
+   PASS  mutants      2 of 2 items passed, 972 s
+   PASS  routing      6 of 6 items passed, 1328 s
+           note: nothing fails under the pending row cirt:routing:top_layer in signoff 1.6d: remove the row if its fault is mended
+   PASS  power        5 of 5 items passed, 1337 s
+   PASS  ir           2 of 2 items passed, 1697 s
+
+slack, electrical and clocks fail only because the pending rows cirt:slack:*, cirt:electrical:* and
+cirt:clocks:slew/* had nothing failing under them: setup and hold in every mode at every corner, slew and
+capacitance, and clock-pin slew pass on F9. routing passes 6 of 6 with the ports on TopMetal1. Those four rows are
+removed from signoff/pending; cirt:rtl:* stays until a run judges it.
