@@ -42,7 +42,12 @@ set row_height 3.78
 set stack_width [expr {2 * ($edge_strip + $macro_width)}]
 set centre_width [expr {max($centre_column, sqrt($placed_area * 100.0 / $target_utilization) - $stack_width)}]
 puts [format "cells %.0f um2 (%.0f um2 placed), macros %.0f um2, central column %.1f um" $cell_area [expr {$cell_area * $cell_growth}] $macro_area $centre_width]
-set core_width [expr {ceil(($stack_width + $centre_width) / $site_width) * $site_width}]
+set derived_width [expr {ceil(($stack_width + $centre_width) / $site_width) * $site_width}]
+set core_width $core_width_frozen
+puts [format "core width %.2f um as frozen (%.2f um from this synthesis' area at %.0f%%)" $core_width $derived_width $target_utilization]
+if {$derived_width > 1.02 * $core_width} {
+  error "this synthesis needs a core of [format %.2f $derived_width] um, over 2% wider than the frozen [format %.2f $core_width] um"
+}
 set core_height [expr {ceil($core_width / $row_height) * $row_height}]
 set band_height [expr {$core_height - $north_height - $south_height}]
 puts [format "core %.2f x %.2f um, north %.2f, band %.2f, south %.2f" $core_width $core_height $north_height $band_height $south_height]

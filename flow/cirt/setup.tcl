@@ -35,6 +35,10 @@ set pad_offset 140.0
 set pad_depth 180.0
 set ring_space 40.0
 set target_utilization 53.0
+# the core's width as fixed at RTL freeze (a core of 2,469.60 x 2,472.12 um in a die of 3,195.36 x 3,197.88 um); the
+# floorplan holds it, since deriving it from each synthesis' area moved the die by a few sites from one synthesis
+# to the next (run F9: 3,197.76 um wide, over the specification's die area)
+set core_width_frozen 2469.60
 
 # scan flops, repair buffers and the clock tree, over the synthesised cell area
 set cell_growth 1.35
