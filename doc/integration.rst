@@ -8,9 +8,10 @@ and it replaces the hub board's FPGA with the same pinout and report timing. The
 tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
 specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Each figure below names the run that produced it or the constraint file that sets it. Run F6b (RTL a102f4c,
-checkout 0bcd438) is the build of the whole sign-off run of record; figures of run F4 (scripts 6642331), an
-earlier build of the same RTL, are named as such. The design is not signed off (Known limits and open items).
+Each figure below names the run that produced it or the constraint file that sets it. Run F9 (RTL a102f4c, scripts
+of 9269110 and, from the ECO stage on, 502d9ba; sign-off at 406ce50) is the build of the whole sign-off run of
+record; figures of the earlier builds F4 (scripts 6642331) and F6b of the same RTL are named as such. The design is
+not signed off (Known limits and open items).
 
 
 Pads and supplies
@@ -115,8 +116,8 @@ drop analysis feeds the core grid at all six VDD and all six VSS pads (``[power]
 every core supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
 a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
-Full-load power is 73.05 mW at the typical corner, with workload activity on the final netlist (run F4, sign-off
-power).
+Full-load power is 70.76 mW at the typical corner (checks/power) and 73.02 mW by sign-off's power item, with
+workload activity on the final netlist (run F9).
 
 
 Clocks
@@ -170,8 +171,10 @@ runs on the functional clocks (``sdc/mbist.sdc`` reads ``sdc/func.sdc``). With `
 ``ring_clk`` and ``clk_rpt`` domains take ``clk_core`` through the test clock multiplexers, and ``rpt_clk`` is then
 the inverse of ``clk_core``.
 
-The clock trees of run F4 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
+The clock trees of run F9 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
 the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider.
+The latest ``clk_core`` sinks are registers that the ECO stage clocks later, through buffer and delay-cell chains on
+their clock pins, to meet setup (``u_tracker.state_x0[10]`` at 5.089 ns at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -183,20 +186,20 @@ the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin thro
      - Fast corner (ns)
    * - ``clk_core``
      - 9,366
-     - 3.378 to 4.359
-     - 1.659 to 2.284
+     - 3.378 to 5.089
+     - 1.649 to 2.536
    * - ``win_clk``
      - 175
-     - 1.990 to 2.169
-     - 0.961 to 1.022
+     - 1.924 to 2.071
+     - 0.910 to 0.958
    * - ``ring_clk``
      - 94
-     - 2.313 to 2.718
-     - 1.256 to 1.439
+     - 2.222 to 2.606
+     - 1.206 to 1.382
    * - ``clk_rpt``
      - 72
-     - 5.139 to 5.279
-     - 2.414 to 2.473
+     - 5.296 to 5.350
+     - 2.497 to 2.523
 
 
 Resets
@@ -404,7 +407,7 @@ Each memory is marched over its own depth, 512 rows, or 256 for ``u_state``.
 
 Clearing ``port_reset`` or ``engine_reset`` during a run aborts it, sets ``mbist_done`` and keeps the failures
 found so far. ``rst_n`` stops a run and clears every flag. A MEM command during a run is refused. On the final
-netlist of run F4, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck on any one
+netlists of runs F4 and F9, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck on any one
 memory sets that memory's flag alone.
 
 
@@ -528,7 +531,7 @@ tail. The flops of the smaller clock domains stand as one block inside a chain, 
      - 1,209
      -
 
-Run F4 holds 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On its final netlist
+Runs F4 and F9 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their final netlists
 ``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain at 25 MHz,
 and each chain delivers it unchanged after exactly its length. Only shift is constrained and simulated. The modes
 are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is constrained and no
@@ -563,7 +566,7 @@ Hand-off views
 ``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
 LEF, Liberty at the slow, typical and fast corners (each from its own RC corner, without a driving cell on the
 clock ports), the netlist, SPEF at each corner and the SDC of each mode (func, shift and mbist), and reads the LEF
-and Liberty back against the netlist's ports. On run F6b it ended in VIEWS PASS. The Liberty views carry no arcs
+and Liberty back against the netlist's ports. On run F9 it ended in VIEWS PASS. The Liberty views carry no arcs
 for ``rpt_data`` and ``rpt_valid``, since their clock is generated inside the chip: time the report port from the
 netlist, SPEF and SDC.
 
@@ -571,8 +574,10 @@ netlist, SPEF and SDC.
 Known limits and open items
 ===========================
 
-The design is not signed off. The whole sign-off run of record, on run F6b, ended in SIGNOFF FAIL with 24 checks passed, DRC and LVS among them; the record check failed only on a pending row that its own run made obsolete. The items that
-stay open are listed below with their figures from that run.
+The design is not signed off. The whole sign-off run of record, on run F9 at 406ce50, ended in SIGNOFF FAIL with
+28 checks passed, DRC, LVS, rtl, slack at every corner, electrical and clocks among them, and one failed: the die
+area. The items that stay open, and the limits of what was checked, are listed below with their figures from that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -580,27 +585,28 @@ stay open are listed below with their figures from that run.
 
    * - Item
      - State
-   * - Core clock setup
-     - Not met at the slow corner in func and mbist: −0.457 ns on 245 endpoints, the tracker's state update
-       (``rounded_addend`` to ``state_x1``), a path of about 50 cells done in one cycle. Met at typical and fast.
-   * - Hold in shift
-     - One endpoint, −0.157 ns at the fast corner and −0.015 ns at typical, from ``u_fifo.storage_q`` to
-       ``u_writer.collect_q``; a crossing with no hold check in the functional mode. Functional hold is met.
-   * - Capacitance
-     - One pin at 306.8 fF against 300 fF at the slow corner; no slew miss.
-   * - Clock pin slew
-     - 4 of 9,685 clock pins at 178.98 ps at the typical corner against 150 ps, DOUT registers of the fourth
-       reference pair, driven by a tree buffer about 250 um away.
-   * - Routing top layer
-     - A fault of the sign-off command. The 35 signal ports sit on bond pads of TopMetal2, which the check counts
-       as signal wires above TopMetal1, while routing uses Metal1 to TopMetal1.
+   * - Die area
+     - Not met: 3,197.76 x 3,197.88 um, 10,226,072 um2, against the RTL-freeze outline's 10,220,000 um2. The
+       floorplan derived the core's width from the synthesised area. It now holds the frozen core (die 3,195.36 x
+       3,197.88 um); no whole run has built that outline yet, and the pad positions of the east side and the
+       figures above will move with it.
+   * - Slack margins
+     - Met with little room: setup +0.052 ns at the slow corner in func and mbist, 188 endpoints under 0.3 ns; hold
+       +0.056 ns at the fast corner.
+   * - RC corners
+     - The slow and fast corners use the kit's nominal extraction rules with capacitance scaled by 1.12 and 0.88,
+       an estimate of the RC spread rather than corner rules.
    * - Netlist against RTL
-     - On run F6b the command's comparison finds 997 of 9,129 registers and 7 macro inputs differing while equivalence passes: synthesis named array registers as one flat vector. The synthesis of c70ab75 maps them word by word, and on run F7's final netlist every comparison item passes.
-   * - DRC and LVS
-     - Clean on run F6b: the kit's decks report nothing outside the black boxes (756 recommended-rule markers, Pad.fR, where a bond pad meets its I/O cell, are not counted), and LVS passes 25 of 25.
+     - Passes; 934 of 32,443 compare points rest on 20,000 random cycles rather than a proof.
+   * - Clock spread
+     - ``clk_core`` insertion spans 3.38 to 5.09 ns at the slow corner, partly skew that the ECO stage adds for setup;
+       the scan chains are not reordered by tree branch, and hold repair placed about 7,900 delay cells in all.
+   * - Mutants
+     - 26 of 30 caught, at the bar; the four survivors change nothing that the pins can observe (run record Mutant
+       survivors, Remaining survivors).
    * - Size
-     - 129,470 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
-       rather than the 2.77 mm of the plan (run F6b).
+     - 128,394 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+       rather than the 2.77 mm of the plan (run F9).
 
-The report port meets its budget on run F6b (+0.381 ns setup at the slow corner), and the SRAMs' pins no longer
-break their slew limit.
+The report port meets its budget on run F9 (+0.675 ns setup at the slow corner, +7.70 ns hold at fast), and no
+SRAM pin breaks its slew limit.

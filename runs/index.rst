@@ -231,20 +231,21 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 1.879
      - rtl_points.rst, closure_f6.rst
    * - F9
-     - 9269110, ECO stage rerun at 502d9ba (same checkout, stages before it not rebuilt)
-     - ECO stage (two rounds), finish, GDS; whole sign-off started, no verdict
-     - no endpoint below +0.05 (ECO stage, each mode and corner in its own session); -0.573 (finish stage's own report)
-     - 0 (ECO stage); -2.03 (finish stage's own report)
-     - +0.0565 (func, fast, ECO stage)
+     - 9269110, ECO, finish and GDS stages at 502d9ba (same checkout, stages before them not rebuilt); sign-off at 406ce50
+     - ECO stage (two rounds), finish, GDS; whole sign-off with --record: SIGNOFF FAIL, 28 checks passed, goals failed on the die area alone (10,226,072 um2 against 10,220,000)
+     - +0.052 (sign-off and make timing, func and mbist, slow)
      - 0
-     - 0 router violations, 0 antenna nets; not judged
+     - +0.056 (func and mbist, fast)
+     - 0
+     - DRC 3 of 3 and LVS 25 of 25 pass; 0 router violations, 0 antenna nets
      - 128,394
      - 1.883
-     - eco_stage.rst
+     - signoff_f9.rst, eco_stage.rst
 
-Records of the project's own checks and hand-off items on a finished database, outside the table: views.rst
+Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f9.rst
+(run F9's checks, power, IR, timed simulations and views), views.rst
 (hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps
 and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan
 and MBIST with SDF delays, F4), rtl_points.rst (sign-off's register comparison, F4 and F7).
 
-runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F6b) and committed as written.
+runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F9, at 406ce50) and committed as written.

@@ -1,6 +1,6 @@
-================================================
-Static IR drop at 1.25 times full load (F4, F6b)
-================================================
+====================================================
+Static IR drop at 1.25 times full load (F4, F6b, F9)
+====================================================
 
 The hand-off's drop maps are taken on the routed database of run F4 (scripts of 6642331).
 Before this change the power check's own maps read 3.62% on VDD and 3.34% on VSS at 1.25 times full load.
@@ -161,8 +161,23 @@ The worst point of both rails lies in the standard-cell field at about (1380, 11
 Sign-off's solution, scaled by 1.25, reads 3% more than the check because its cell power is 62.07 mW against the check's 59.85 mW, each from its own simulation of the workload.
 Static drop is linear in the current, so every figure and map at 1.25 times full load is the full-load solution scaled by 1.25.
 
-The maps ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` are now those of run F6b (``make checks`` on its
-database, at sign-off's feed points, 60.04 mW of core cells):
+The maps ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` are now those of run F9 (``checks/power/run.sh`` on its
+database at 406ce50, at the feed points of ``signoff/cirt.toml``, 59.60 mW of core cells):
+
+.. code-block:: text
+
+   IR VDD sign-off's feed points: 4.41 mV at 1.25 x full load, 0.37% of 1.2 V at FILLER_239_2506 (1566.24, 1266.3), within 2%
+   IR VDD fed at the supply pads' bond pads: 5.72 mV at 1.25 x full load, 0.48% of 1.2 V at FILLER_239_2506 (1566.24, 1266.3), within 2%
+   IR VSS sign-off's feed points: 3.75 mV at 1.25 x full load, 0.31% of 1.2 V at FILLER_230_2769 (1692.48, 1232.28), within 2%
+   IR VSS fed at the supply pads' bond pads: 4.33 mV at 1.25 x full load, 0.36% of 1.2 V at FILLER_230_2769 (1692.48, 1232.28), within 2%
+
+F9's die is 2.4 um wider than the outline that ``signoff/cirt.toml``'s feed points were drawn for, so the check
+noted that the file does not hold this database's feed points: the four on the east side stand 2.4 um west of the
+database's own (x 2,857.48 against 2,859.88 um for VDD), and the two on the south side 1 um (VDD) and 2 um (VSS)
+west. Both sign-off's ir item and these maps used the file's
+points. With the frozen outline of 14c7e02 the file's points are again the database's.
+
+The figures of run F6b, for comparison (``make checks`` on its database, 60.04 mW of core cells):
 
 .. code-block:: text
 
