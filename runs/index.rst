@@ -243,7 +243,8 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - signoff_f9.rst, eco_stage.rst
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f9.rst
-(run F9's checks, power, IR, timed simulations and views), views.rst
+(run F9's checks, power, IR, timed simulations and views), views.rst, clock_and_hold_cells.rst (probes of run F10's
+clock tree and hold stages: where the clk_core spread and the hold cells come from)
 (hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps
 and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan
 and MBIST with SDF delays, F4), rtl_points.rst (sign-off's register comparison, F4 and F7).

@@ -1,0 +1,143 @@
+=====================================================
+Clock spread and hold cells on run F10's tree (probes)
+=====================================================
+
+Run F10 is ``make signoff`` on a clean checkout of fb2042d (flow inputs as at 14c7e02, 12 threads). Its clock
+tree and hold stages were read by four probes in ``scripts/`` on copies of its databases, in a folder of their own
+at three threads; no stage of F10 was changed. The probes print figures and change nothing in the flow:
+
+- ``clock_spread_probe.tcl``: clk_core's arrival at each register and SRAM clock pin, grouped by the clock gates,
+  tree buffers and balance delay cells on its path;
+- ``scan_leaf_probe.tcl``: hold slack of every scan hop (the SCD pins) in shift, then the same chains restitched
+  leaf by leaf of the clock tree;
+- ``scan_hold_probe.tcl``: the shift hold session with the hops between two flops of one leaf held out;
+- ``hold_endpoint_probe.tcl``: hold slack of every register and macro input, counted by pin.
+
+Each probe stops with an error where it reads no pin. The figures are from placement parasitics (the flow's
+estimate at these stages), not from extraction, and the hold-cell counts are those of the flow's own
+``repair_timing -hold`` lines.
+
+Where the spread comes from
+---------------------------
+
+``clock_spread_probe.tcl`` on F10's ``4_hold.odb``, slow corner, functional constraints, as printed (extract):
+
+.. code-block:: text
+
+   clk_core at slow: 9366 register clock pins, 3.620 to 4.713 ns
+   by balance delay cells:
+       0:  7882 pins, 3.621 to 4.713 ns
+       1:  1484 pins, 3.620 to 4.390 ns
+   by clock gates:
+       0:   210 pins, 3.640 to 4.390 ns
+       1:  4544 pins, 3.620 to 4.515 ns
+       2:  4612 pins, 3.621 to 4.713 ns
+   116 groups by first clock gate (ungated: no gate); earliest and latest by mean:
+     mean 3.621  3.620 to 3.622 ns      8 pins  _152938_
+     ...
+     mean 4.293  4.089 to 4.515 ns    997 pins  u_core.u_merge_clock_gate.u_cell
+     mean 4.426  4.418 to 4.435 ns     86 pins  _152862_
+     mean 4.439  4.299 to 4.455 ns   1088 pins  _152847_
+     mean 4.568  4.531 to 4.713 ns     51 pins  _152902_
+     4.713 ns u_core.u_merger.edge_ratio_q[7]$_DFF_P_/CLK: 2 gates, 14 buffers, 0 delay cells, depth 16
+
+Before routing and before the ECO stage's skew chains, clk_core spreads over 1.09 ns at slow. The late end is
+the merger's branch: the RTL's root gate ``u_merge_clock_gate`` and, below it, the gates that synthesis adds for
+the registers' own enables, each with a tree of its own (seven buffers above the root gate, five between the
+two gates, two below). The tree stage's balance pads each gate's branch by its mean arrival (310 delay cells in
+F10), so it brings early branches up to the late means but does not shorten the two-gate branches, and the
+spread inside one branch (4.09 to 4.52 ns under the merge gate) stays. The early end (3.62 ns) is
+``u_regs``' registers behind a balance delay cell. At sign-off of F9 the spread was 1.71 ns, the rest being the
+ECO stage's intended skew for setup (runs/signoff_f9.rst).
+
+Not tried yet: putting the synthesised gates under a root gate beside it, so that the net between the two gates
+needs one buffer level instead of five; or letting synthesis fold a root gate's enable into the enables below it,
+so that those registers pass one gate.
+
+Where the hold cells come from
+------------------------------
+
+F10's hold stage, as its logs print (``Inserted ... hold buffers``):
+
+.. code-block:: text
+
+   4_hold_func    functional constraints, both corners, margin 0.1 ns    1842 cells
+   4_hold_report  report crossings, fast corner, margin 0.1 ns            199 cells
+   4_hold         shift constraints, both corners, margin 0.2 ns         6006 cells  (6642 endpoints)
+
+After that stage F10 held 124,897 cells of 1,850,643 um2 (56.4% of the core). ``hold_endpoint_probe.tcl`` counts
+the inputs under each hold slack in shift, both corners, on the database that enters the shift session (F10's own
+``4_hold_report.odb``, and the same after the leaf order of the next section):
+
+.. code-block:: text
+
+                    under 0.0 ns   under 0.1 ns   under 0.2 ns
+   F10   D               45             51            1870
+   F10   SCD              0              4            4534
+   F10   macro pins        0              0             235
+   leaf  D               45             57            1700
+   leaf  SCD             26             30            3595
+   leaf  macro pins        0              0             249
+
+Almost every cell of the shift session buys the step from 0.1 to 0.2 ns of margin: the inputs under 0.1 ns are a
+few dozen. The Makefile gives the shift session 0.2 ns because the 40 ns shift period leaves setup room, not
+because a reading asked for it. The same session repeated on F10's own ``4_hold_report.odb`` with a margin of
+0.1 ns:
+
+.. code-block:: text
+
+                                      shift cells   cells after   cell area um2   utilization
+   F10 as built (margin 0.2)              6006        124,897       1,850,643        56.4%
+   probe, margin 0.1                        56        118,947       1,753,482        54.8%
+
+At sign-off of F9 the shift hold was +0.259 ns at slow and +0.057 ns at fast, and the functional hold +0.056 ns
+at fast with the functional margin of 0.1 ns; the ECO stage repairs hold on the extracted parasitics in every
+mode after routing. A shift margin of 0.1 ns therefore has the functional mode's own record behind it, but no
+routed run has read it yet.
+
+Scan order by clock leaf
+------------------------
+
+The chains are stitched after placement along a serpentine of 40 um strips, before the tree exists, so a hop
+often joins two leaves of the tree. ``scan_leaf_probe.tcl`` keeps the same cut (eight chains of 1,207 or 1,208
+flops, each other domain as one block in the middle of a chain, each chain ending on a clk_core flop) and orders
+the flops by the centre of their leaf along the serpentine, a leaf's flops together. On F10's ``4_cts.odb``, shift
+constraints, fast corner:
+
+.. code-block:: text
+
+   placement order (fast): 9669 scan pins timed, worst -0.408 ns, under 0.0 ns: 417, under 0.1 ns: 965,
+     under 0.2 ns: 5250; shortfall to 0.2 ns summed 319.9 ns; 3150 of 9669 hops from a flop on the same clock net
+   leaf order (fast): 9669 scan pins timed, worst -0.386 ns, under 0.0 ns: 157, under 0.1 ns: 333,
+     under 0.2 ns: 3742; shortfall to 0.2 ns summed 124.2 ns; 7660 of 9669 hops from a flop on the same clock net
+
+The flow's three hold sessions on the restitched database (``4_leaf_*``), against F10's:
+
+.. code-block:: text
+
+                               func (0.1)   report (0.1)   shift (0.2)   shift (0.1)
+   F10, placement order            1842          199           6006            56
+   probe, leaf order               1218          223           5172            93
+
+The functional session counts fewer cells with the leaf order because the SCD pins' hold checks stand in the
+functional mode too (the scan flop's Liberty does not condition them on SCE). Holding the 7,660 same-leaf hops out
+of a shift session at 0.2 ns (``scan_hold_probe.tcl``) still found 5,511 endpoints: the rest are functional D
+inputs and memory inputs that the shift constraints time with every flop on clk_core. One of them, at slow:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_ring.request_toggle_q$_DFF_PN0_  (ring_clk branch behind the ring clock mux, 2.86 ns)
+   Endpoint:   u_core.u_regs.u_request_sync.stage_q[0]$_DFF_PN0_  (core register tree, 3.71 ns)
+   -0.30   slack (VIOLATED)
+
+In functional mode that path is a crossing into a synchroniser and has no hold check; in test mode both ends are
+on clk_core, 0.85 ns apart.
+
+Next run
+--------
+
+Measured here, for the run after the release of F10's database: a shift hold margin of 0.1 ns at the hold stage
+and at global route (about 5,950 fewer cells, 5% of the cell area, at the hold stage), and the chains restitched
+by leaf after the tree (about 600 fewer functional hold cells). Neither is in the flow yet, since F10, built by
+the flow of fb2042d, is the database that the release is to be made from. The spread (1.09 ns at the tree stage)
+stays open until a tree with the merger's gates near their root gate has been run.
