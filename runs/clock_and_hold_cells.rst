@@ -50,9 +50,7 @@ spread inside one branch (4.09 to 4.52 ns under the merge gate) stays. The early
 ``u_regs``' registers behind a balance delay cell. At sign-off of F9 the spread was 1.71 ns, the rest being the
 ECO stage's intended skew for setup (runs/signoff_f9.rst).
 
-Not tried yet: putting the synthesised gates under a root gate beside it, so that the net between the two gates
-needs one buffer level instead of five; or letting synthesis fold a root gate's enable into the enables below it,
-so that those registers pass one gate.
+Trial C2 below moved the gates under a root gate to the top of its tree; it did not help.
 
 Where the hold cells come from
 ------------------------------
@@ -133,11 +131,66 @@ inputs and memory inputs that the shift constraints time with every flop on clk_
 In functional mode that path is a crossing into a synchroniser and has no hold check; in test mode both ends are
 on clk_core, 0.85 ns apart.
 
+Trials at the tree and hold stages
+----------------------------------
+
+Two trials rebuilt the tree stage from F10's ``3_place.odb`` and ran the three hold sessions after it, at three
+threads in a folder of their own, with the flow's scripts changed in that folder only (main's flow is F10's):
+
+- C1: ``clock_tree_synthesis ... -balance_levels``; the balance's last step rounded to the nearest cell
+  (``sg13g2_buf_2``, 0.22 ns) instead of down; the chains restitched by leaf at the end of the tree stage, ahead
+  of its repair; the shift hold session at a margin of 0.1 ns.
+- C2: C1, and each gate below a root gate moved from a leaf of the root gate's tree to its top (65 gates, 10
+  added buffers to keep the fanout limit).
+
+Figures as the stage reports and the hold logs print them, and ``clock_spread_probe.tcl`` on each ``4_hold.odb``
+at slow:
+
+.. code-block:: text
+
+                    tree stage            hold cells                  after the hold stage     clk_core at slow
+                    setup WNS / TNS ns    func  report  shift  total  cells     cell um2       min    max    spread ns
+   F10 (as built)   -0.676 / -1.504       1842  199     6006   8047   124,897   1,850,643      3.620  4.713  1.093
+   C1               -0.661 / -1.665       1166  198       67   1431   118,434   1,744,137      3.708  4.714  1.006
+   C2               -0.661 / -2.043       1206  206      189   1601   118,644   1,747,991      4.226  5.500  1.274
+
+C1 keeps the tree stage's setup, takes 6,616 delay cells and 106,506 um2 (5.8% of the cell area) out of the
+hold stage, and narrows the spread by 87 ps at its early end; the late end, the merger's two-gate branch, stays
+at 4.71 ns. C2 made every sink later by 0.5 to 0.8 ns and widened the spread: the moved gates stay where the
+placer put them, spread over the die (the merger's 14 from x = 648 to 2,161 um), so the new top nets are long
+and repair_clock_nets buffers them again, and the balance then lifts every other branch to the later merger.
+C2 is not taken further.
+
+The change of C1, as run (diff against fb2042d; a blank line aside, it is what C2 adds to):
+
+.. code-block:: text
+
+   flow/cirt/clock.tcl
+   +source [file join $block_dir scan.tcl]
+   -  -distance_between_buffers 100 -apply_ndr none
+   +  -distance_between_buffers 100 -apply_ndr none -balance_levels
+        (in balance_net, after the loop over delay_steps)
+   +    # the last step rounds to the nearest cell, so that up to half a step stays short, not a whole one
+   +    if {$short > [lindex $delay_steps end] / 2.0} {
+   +      lappend cells [lindex $delay_steps end-1]
+   +    }
+        (after report_clock_skew, ahead of "repair on the balanced tree")
+   +stitch_scan_chains_by_leaf
+   +estimate_parasitics -placement
+   flow/cirt/scan.tcl
+        stitch_scan_chains keeps its order and hands the sorted flops to a new cut_chains {flops}, which holds
+        the old procedure's cut (group_by_domain, end_in_domain, the tails); stitch_scan_chains_by_leaf keys
+        each flop by the centre of the flops on its clock net, sorts by (row, key, leaf, own x) and calls
+        cut_chains, as scripts/scan_leaf_probe.tcl does
+   Makefile (not in the trial scripts; the trial ran the sessions by hand)
+        the hold stage's shift session and global route's shift round at HOLD_MARGIN=0.1
+
 Next run
 --------
 
-Measured here, for the run after the release of F10's database: a shift hold margin of 0.1 ns at the hold stage
-and at global route (about 5,950 fewer cells, 5% of the cell area, at the hold stage), and the chains restitched
-by leaf after the tree (about 600 fewer functional hold cells). Neither is in the flow yet, since F10, built by
-the flow of fb2042d, is the database that the release is to be made from. The spread (1.09 ns at the tree stage)
-stays open until a tree with the merger's gates near their root gate has been run.
+C1 goes into the flow after the release is made from F10's database, since F10 is built by the flow of fb2042d
+and the release must rebuild from its own checkout. Its route and sign-off are not known: the shift hold at
+0.1 ns rests on the ECO stage's hold repair in shift at both corners (margin 0.05 ns on extracted parasitics) and
+on the functional mode's record at 0.1 ns. The spread stays open: a third attempt needs the merger's registers
+behind one gate, either by synthesis folding the root gate's enable into the enables below it, or by a root gate
+copied beside each gate below it.
