@@ -29,7 +29,7 @@ from the scripts named above, and main's floorplan change has been judged by CI'
 | Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | met: report port +0.675 ns setup at slow, +7.70 ns hold at fast; input hold +0.111 ns (win_data, slow); port budgets, sdc and constrained pass | F9, 406ce50 |
 | Modes func, shift (25 MHz), mbist | one SDC each, all three timed at slow, typical and fast in sign-off | F9, 406ce50 |
 | Slew, capacitance and fanout within Liberty's and the SDC's limits | met: sign-off electrical 28 of 28; the 11 report pads are judged against the board's load | F9, 406ce50 |
-| Die outline of RTL freeze, at most 10,220,000 um2 | **open**: 10,226,072 um2 (3,197.76 x 3,197.88 um), 0.06% over; fixed in 14c7e02, not yet built by a whole run | F9, 406ce50 |
+| Die outline of RTL freeze, at most 10,220,000 um2 | **open**: F9's die was 10,226,072 um2 (3,197.76 x 3,197.88 um), 0.06% over (sign-off goals failed); run F10's floorplan, from the flow of 14c7e02, drew the frozen 3,195.36 x 3,197.88 um die, 10,218,378 um2 (its floorplan log), which sign-off has not judged yet | F9, 406ce50; F10 floorplan |
 | 55 pads on the stated sides | 55 pads placed; the floorplan and scan check passes in CI on CI's own placement | F9; CI |
 | Core utilization 53% | 56.9% routed with tree, hold, repair and ECO cells (scripts/clock_report.tcl) | F9, make checks |
 | About 32,000 placed instances (estimate) | 128,394 cells routed; the datapath at one update per 72 cycles needs far more than the estimate | F9 |
