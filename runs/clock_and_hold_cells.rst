@@ -185,6 +185,26 @@ The change of C1, as run (diff against fb2042d; a blank line aside, it is what C
    Makefile (not in the trial scripts; the trial ran the sessions by hand)
         the hold stage's shift session and global route's shift round at HOLD_MARGIN=0.1
 
+C1 was then taken through global route and its three hold rounds (the shift round at 0.1 ns as well), again at
+three threads. The stage reports and logs, against F10's own global route at twelve threads:
+
+.. code-block:: text
+
+                          F10 (as built)          C1
+   5_grt_setup setup      -0.499 / -5.017 ns      -0.508 / -5.444 ns    (WNS / TNS, slow, global-route estimate)
+   overflow               0 on every layer        0 on every layer
+   wirelength             9,324,655 um            9,030,808 um
+   hold rounds, cells     111 func, shift not     26 func, 29 shift,
+                          all within margin        none in the report round
+                          (RSZ-0064, 510 found)
+   after global route     127,662 cells           120,569 cells
+                          1,878,555 um2, 56.9%     1,761,801 um2, 55.0%
+
+Setup at global route is the same within 9 ps, with 7,093 fewer cells, 6.2% less cell area, 3.1% less wire and a
+utilization of 55.0% against the specification's 53% (F10: 56.9%). Global route's shift round, which in F10 found
+510 endpoints under its 0.2 ns and could not repair them all, found 29 under 0.1 ns and repaired them. C1 was not
+routed in detail: at three threads that alone would take most of a day.
+
 Next run
 --------
 
