@@ -50,7 +50,8 @@ spread inside one branch (4.09 to 4.52 ns under the merge gate) stays. The early
 ``u_regs``' registers behind a balance delay cell. At sign-off of F9 the spread was 1.71 ns, the rest being the
 ECO stage's intended skew for setup (runs/signoff_f9.rst).
 
-Trial C2 below moved the gates under a root gate to the top of its tree; it did not help.
+Trial C2 below moved the gates under a root gate to the top of its tree and did not help; trial C3 folded them
+onto the clock above the root gate and took the spread to 0.70 ns.
 
 Where the hold cells come from
 ------------------------------
@@ -205,12 +206,68 @@ utilization of 55.0% against the specification's 53% (F10: 56.9%). Global route'
 510 endpoints under its 0.2 ns and could not repair them all, found 29 under 0.1 ns and repaired them. C1 was not
 routed in detail: at three threads that alone would take most of a day.
 
+Trial C3: one gate level
+------------------------
+
+C3 is C1 with each gate that synthesis put below another gate folded onto the clock above the upper gate, at
+the start of the placement stage (``flow/cirt/place.tcl`` in the trial folder, before the tie cells):
+
+.. code-block:: text
+
+   set folded 0
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[[$inst getMaster] getName] ne $gate_cell} continue
+     set clock_net [[$inst findITerm CLK] getNet]
+     set driver [$clock_net getFirstOutput]
+     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $gate_cell} continue
+     set upper [$driver getInst]
+     incr folded
+     set and [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_and2_1] gate_fold_$folded]
+     set enable [odb::dbNet_create [ord::get_db_block] gate_fold_net_$folded]
+     [$and findITerm A] connect [[$upper findITerm GATE] getNet]
+     [$and findITerm B] connect [[$inst findITerm GATE] getNet]
+     [$and findITerm X] connect $enable
+     [$inst findITerm GATE] disconnect
+     [$inst findITerm GATE] connect $enable
+     [$inst findITerm CLK] disconnect
+     [$inst findITerm CLK] connect [[$upper findITerm CLK] getNet]
+   }
+   puts "clock gates folded onto the clock above their upper gate: $folded"
+   global_connect
+
+   (printed)
+   clock gates folded onto the clock above their upper gate: 64
+
+Both gates' latches are open while the clock is low and close at its rise, so the folded gate passes the same
+edges: clock AND latched(upper enable) AND latched(own enable) equals clock AND latched(both enables). Scan enable
+reaches each gate's SCE as before. C3 ran placement, the tree, the hold stage and global route from F10's
+``2_floorplan.odb``, at three threads:
+
+.. code-block:: text
+
+                                   F10 (as built)       C1                   C3
+   placement setup WNS / TNS ns    -0.014 / -0.016      (F10's placement)    -0.002 / -0.002
+   tree stage setup WNS / TNS ns   -0.676 / -1.504      -0.661 / -1.665      -0.401 / -1.818
+   clk_core at slow, hold stage    3.620 to 4.713       3.708 to 4.714       3.467 to 4.170
+   spread ns                       1.093                1.006                0.703
+   hold-stage cells                8047                 1431                 1320 (1042 func, 263 report, 15 shift)
+   global route setup WNS / TNS    -0.499 / -5.017      -0.508 / -5.444      -0.452 / -5.985
+   overflow                        0                    0                    0
+   wirelength um                   9,324,655            9,030,808            9,047,102
+   after global route              127,662 cells        120,569 cells        120,899 cells
+                                   1,878,555 um2 56.9%   1,761,801 um2 55.0%   1,763,345 um2 55.0%
+
+No register waits for two gated trees any more (the probe finds 9,156 pins behind one gate and 210 behind
+none), the latest sink comes 0.54 ns earlier, and the spread falls to 0.70 ns. Worst setup is 47 ps better at
+global route and total negative slack 0.97 ns worse, over more endpoints near zero. Sign-off's equivalence and
+clock-gate checks have not read a folded netlist: the fold changes the clock network's structure, not its
+function, and that is to be seen at the next whole run.
+
 Next run
 --------
 
-C1 goes into the flow after the release is made from F10's database, since F10 is built by the flow of fb2042d
-and the release must rebuild from its own checkout. Its route and sign-off are not known: the shift hold at
-0.1 ns rests on the ECO stage's hold repair in shift at both corners (margin 0.05 ns on extracted parasitics) and
-on the functional mode's record at 0.1 ns. The spread stays open: a third attempt needs the merger's registers
-behind one gate, either by synthesis folding the root gate's enable into the enables below it, or by a root gate
-copied beside each gate below it.
+C3 (C1 and the folded gates) goes into the flow after the release is made from F10's database, since F10 is
+built by the flow of fb2042d and the release must rebuild from its own checkout. Its detailed route and sign-off
+are not known: the shift hold at 0.1 ns rests on the ECO stage's hold repair in shift at both corners (margin
+0.05 ns on extracted parasitics) and on the functional mode's record at 0.1 ns, and the fold on sign-off's
+equivalence and clock checks. Until that run, clk_core's spread on the database of record stays open.

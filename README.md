@@ -43,7 +43,7 @@ from the scripts named above, and main's floorplan change has been judged by CI'
 | Scan: eight chains, win_data to rpt_data | 8 chains of 1,208 or 1,209 flops shift a pattern unchanged, zero delay and with SDF delays at slow and fast | F9, checks/scan, checks/sdf |
 | MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay); all three groups with SDF delays at slow and fast, stuck bits on memories 0, 2, 9 and 10 | F9, checks/mbist, checks/sdf |
 | No control output unknown after reset | passes on the final netlist | F9, checks/fourstate |
-| Clock insertion delay, slow corner | clk_core 3.38 to 5.09 ns (spread 1.71 ns; the latest sinks are registers that the ECO stage clocks later for setup), win_clk 1.92 to 2.07 ns, ring_clk 2.22 to 2.61 ns, clk_rpt 5.30 to 5.35 ns (scripts/clock_report.tcl). Open: before the ECO stage run F10's tree spreads 1.09 ns (3.62 to 4.71 ns), its late end the merger's two-gate branch, and the shift hold margin of 0.2 ns costs about 6,000 delay cells that 0.1 ns would not; trial C1 on F10's placement (tree options, scan chains by clock leaf, shift margin 0.1 ns) took 6,616 of the hold stage's 8,047 delay cells out and the spread to 1.01 ns, and reached global route with setup equal within 9 ps, no overflow and 55.0% utilization against F10's 56.9%; it is not in the flow yet (placement parasitics, runs/clock_and_hold_cells.rst) | F9, make checks; F10 probes |
+| Clock insertion delay, slow corner | clk_core 3.38 to 5.09 ns (spread 1.71 ns; the latest sinks are registers that the ECO stage clocks later for setup), win_clk 1.92 to 2.07 ns, ring_clk 2.22 to 2.61 ns, clk_rpt 5.30 to 5.35 ns (scripts/clock_report.tcl). Open: before the ECO stage run F10's tree spreads 1.09 ns (3.62 to 4.71 ns), its late end the merger's two-gate branch, and the shift hold margin of 0.2 ns costs about 6,000 delay cells that 0.1 ns would not; trial C1 on F10's placement (tree options, scan chains by clock leaf, shift margin 0.1 ns) took 6,616 of the hold stage's 8,047 delay cells out, and trial C3 (C1 with the gates below a gate folded onto the clock above it) brought the spread to 0.70 ns (3.47 to 4.17 ns) and global-route setup to -0.452 ns against F10's -0.499 ns, with no overflow and 55.0% utilization against 56.9%; neither is in the flow yet (placement parasitics, runs/clock_and_hold_cells.rst) | F9, make checks; F10 probes |
 | Clock-pin slew at most 150 ps at typical | met: sign-off clocks 27 of 27 | F9, 406ce50 |
 | DRC and LVS clean, GDS with seal ring and fill | DRC passes (3 of 3: the kit's decks report nothing outside the black boxes; 756 recommended-rule markers where a bond pad meets its I/O cell are not counted) and LVS passes (25 of 25); antenna, grid, macros and routing pass, routing 6 of 6 with the signal ports on TopMetal1 | F9, 406ce50 |
 | Netlist matches the RTL | met: rtl 7 of 7 (934 of 32,443 compare points rest on 20,000 random cycles, not a proof); equiv 6 of 6 | F9, 406ce50 |
