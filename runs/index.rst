@@ -241,12 +241,23 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 128,394
      - 1.883
      - signoff_f9.rst, eco_stage.rst
+   * - F10
+     - fb2042d (flow inputs as at 14c7e02), a clean checkout, 12 threads; moved to a290c7a before sign-off (no flow input changed)
+     - route stage done (0 router violations, antennas repaired); ECO stage running when this row was written; sign-off not run
+     - -0.499 at global route (estimate); -0.528 in the route stage's report, -0.773 on its second extracted round (5_route_eco.txt)
+     - -5.017 at global route; -7.989 in the route stage's report
+     - -0.315 in the route stage's report
+     - 0
+     - 0 router violations; DRC not run
+     - 128,032
+     - 1.882
+     - clock_and_hold_cells.rst (probes and trials on its placement and tree)
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f9.rst
-(run F9's checks, power, IR, timed simulations and views), views.rst, clock_and_hold_cells.rst (probes of run F10's
-clock tree and hold stages: where the clk_core spread and the hold cells come from)
-(hand-off views, F4 and F6b), power.rst (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps
-and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan
-and MBIST with SDF delays, F4), rtl_points.rst (sign-off's register comparison, F4 and F7).
+(run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
+(full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps and the cause of the earlier factor of 12,
+F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
+(sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
+stages, where the clk_core spread and the hold cells come from, and trials C1 to C3 on its placement).
 
 runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F9, at 406ce50) and committed as written.

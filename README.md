@@ -17,10 +17,18 @@ ended in **SIGNOFF FAIL on one item**: 28 checks passed, DRC, LVS, rtl, slack at
 routing, IR, power, gatesim and mutants among them, and `goals` failed on the die area, 10,226,072 um2 against
 10,220,000 um2 (runs/signoff_f9.rst). The floorplan had derived the core's width from the synthesised area, and the
 synthesis that F9 used needed five sites more than the RTL-freeze outline. Since 14c7e02 the floorplan holds the
-frozen core of 2,469.60 x 2,472.12 um (die 3,195.36 x 3,197.88 um), and that item stands in `signoff/pending`
-until a whole run builds it. That run is the next step. It needs about 5.5 hours of flow and about 3.3 hours of
-sign-off at 12 threads here. Main's scripts therefore no longer build F9's database: every figure below is F9's,
-from the scripts named above, and main's floorplan change has been judged by CI's placement only.
+frozen core of 2,469.60 x 2,472.12 um (die 3,195.36 x 3,197.88 um), and run F10 is the whole run that builds it: `make
+signoff` on a clean checkout of fb2042d (moved to a290c7a, which changes no flow input, before its sign-off step),
+at 12 threads. Its floorplan drew the frozen die of 10,218,378 um2, and `signoff/pending` is empty again. When
+this README was last written F10 had finished detailed routing (0 router violations, antennas repaired) and was in
+its ECO stage; its GDS and its sign-off were not there yet. A whole run needs about 6 hours of flow (F10: 4.5 hours up to its ECO stage) and about
+3.3 hours of sign-off here, more than one working session, so F10's sign-off waits for its build folder to be
+kept. Main's scripts no longer build F9's database: every figure below is F9's, from the scripts named above,
+unless it names F10.
+
+Trials on F10's placement (runs/clock_and_hold_cells.rst) found where the clock spread and most hold cells come
+from and took them down at the tree and global-route stages; they are not in the flow, which stays F10's until
+F10's database is signed off and released.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
