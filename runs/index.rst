@@ -243,7 +243,7 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - signoff_f9.rst, eco_stage.rst
    * - F10
      - fb2042d (flow inputs as at 14c7e02), a clean checkout, 12 threads; moved to a290c7a before sign-off (no flow input changed)
-     - route stage done (0 router violations, antennas repaired); ECO stage running when this row was written; sign-off not run
+     - route, ECO stage (two rounds: 0 setup and 0 hold endpoints below 0 ns on its own extraction, worst setup +0.014 func slow, hold +0.058 shift fast), finish, GDS; sign-off not run
      - -0.499 at global route (estimate); -0.528 in the route stage's report, -0.773 on its second extracted round (5_route_eco.txt)
      - -5.017 at global route; -7.989 in the route stage's report
      - -0.315 in the route stage's report

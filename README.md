@@ -19,9 +19,10 @@ routing, IR, power, gatesim and mutants among them, and `goals` failed on the di
 synthesis that F9 used needed five sites more than the RTL-freeze outline. Since 14c7e02 the floorplan holds the
 frozen core of 2,469.60 x 2,472.12 um (die 3,195.36 x 3,197.88 um), and run F10 is the whole run that builds it: `make
 signoff` on a clean checkout of fb2042d (moved to a290c7a, which changes no flow input, before its sign-off step),
-at 12 threads. Its floorplan drew the frozen die of 10,218,378 um2, and `signoff/pending` is empty again. When
-this README was last written F10 had finished detailed routing (0 router violations, antennas repaired) and was in
-its ECO stage; its GDS and its sign-off were not there yet. A whole run needs about 6 hours of flow (F10: 4.5 hours up to its ECO stage) and about
+at 12 threads. Its floorplan drew the frozen die of 10,218,378 um2, and `signoff/pending` is empty again. F10's flow
+ran to its filled GDS: detailed routing with 0 router violations and antennas repaired, and an ECO stage whose own
+extraction reads no setup or hold endpoint below 0 ns in any mode or corner (worst setup +0.014 ns func slow, hold
++0.058 ns shift fast; reports/5_eco.txt). Its sign-off has not run. A whole run needs about 6 hours of flow (F10: 4.5 hours up to its ECO stage) and about
 3.3 hours of sign-off here, more than one working session, so F10's sign-off waits for its build folder to be
 kept. Main's scripts no longer build F9's database: every figure below is F9's, from the scripts named above,
 unless it names F10.
