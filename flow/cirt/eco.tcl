@@ -142,13 +142,54 @@ proc buffer_drivers {nets round} {
 # the typical corner (at most 150): their tree buffer stood 250 um away, across an SRAM. This stage's
 # extraction gave those pins 0.227 ns at the slow corner, so 150 ps typical is about 0.19 ns slow, and
 # 0.165 ns keeps a margin of about an eighth; the next pins, DOUT registers of the second pair, read
-# 0.189 ns. The buffer stands at the middle of the registers over the limit, which may spread over up to
-# 300 um (171 um at those four). It adds its delay to their clock, which their SRAM read paths, the binding
-# ones, can take; a register whose own paths have less than 0.3 ns is left.
+# 0.189 ns. A register whose own paths have less than 0.3 ns is left, since the buffer adds its delay to
+# its clock.
+# The registers over the limit on one net are grouped, each group within 300 um (half the perimeter of
+# its box), and each group gets a buffer at its middle. Sign-off of run F10 found 3 of 9,685 clock pins
+# over 150 ps at typical (up to 164.29 ps, u_correlator.read_row[4]): tree nets whose buffer_16 drives a
+# few registers beside its other loads, 376 to 1,636 um apart, which one buffer for the whole net could
+# not serve, so the stage had left them.
 set clock_slew_slow 0.165
 set clock_reach 300.0
+set clock_buffers 0
+
+# the sinks, each {iterm x y slew}, in groups within the reach: each group grows from the sink farthest
+# from the driver by the nearest sinks while its box stays within the reach
+proc clock_groups {sinks dx dy reach} {
+  set left [lsort -real -decreasing -index 0 [lmap entry $sinks {
+    list [expr {abs([lindex $entry 1] - $dx) + abs([lindex $entry 2] - $dy)}] {*}$entry
+  }]]
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    lassign $seed far iterm sx sy
+    set rest [lsort -real -index 0 [lmap entry [lrange $left 1 end] {
+      list [expr {abs([lindex $entry 2] - $sx) + abs([lindex $entry 3] - $sy)}] {*}[lrange $entry 1 end]
+    }]]
+    set group [list [lrange $seed 1 end]]
+    lassign [list $sx $sx $sy $sy] x0 x1 y0 y1
+    set left {}
+    foreach entry $rest {
+      lassign $entry near iterm x y slew
+      set nx0 [expr {min($x0, $x)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {($nx1 - $nx0 + $ny1 - $ny0) / 1000.0 <= $reach} {
+        lappend group [lrange $entry 1 end]
+        lassign [list $nx0 $nx1 $ny0 $ny1] x0 x1 y0 y1
+      } else {
+        lappend left [list [expr {abs($x - $dx) + abs($y - $dy)}] {*}[lrange $entry 1 end]]
+      }
+    }
+    set left [lsort -real -decreasing -index 0 $left]
+    lappend groups $group
+  }
+  return $groups
+}
+
 proc far_clock_sinks {} {
-  global block clock_slew_slow clock_reach
+  global block clock_slew_slow clock_reach clock_buffers
   set far {}
   foreach pin [get_pins */CLK] {
     set slew [get_property $pin slew_max]
@@ -175,35 +216,49 @@ proc far_clock_sinks {} {
       error "eco: clock net $name has no driver"
     }
     lassign [[$driver getInst] getLocation] dx dy
-    set xs [lmap entry $sinks {lindex $entry 1}]
-    set ys [lmap entry $sinks {lindex $entry 2}]
-    set worst [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 3}]]
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span > $clock_reach} {
-      puts [format "eco: clock net %s: %d registers up to %.3f ns of slew spread over %.0f um; left as it is" $name [llength $sinks] $worst $span]
-      continue
+    set groups [clock_groups $sinks $dx $dy $clock_reach]
+    foreach group $groups {
+      set xs [lmap entry $group {lindex $entry 1}]
+      set ys [lmap entry $group {lindex $entry 2}]
+      set worst [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]]
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+      set cx [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+      set cy [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+      incr count
+      incr clock_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_$clock_buffers]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+      $branch setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      puts [format "eco: clock net %s: buffer beside %d registers up to %.3f ns of slew within %.0f um, %.0f um from the driver (group %d of %d)" \
+        $name [llength $group] $worst $span [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}] \
+        [expr {[lsearch -exact $groups $group] + 1}] [llength $groups]]
+      dict set touched [$branch getName] $branch
     }
-    set cx [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
-    set cy [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
-    incr count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_$count]
-    $buffer setLocation $cx $cy
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block eco_clock_net_$count]
-    $branch setSigType CLOCK
-    foreach entry $sinks {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    puts [format "eco: clock net %s: buffer beside %d registers up to %.3f ns of slew, %.0f um from the driver" \
-      $name [llength $sinks] $worst [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}]]
     dict set touched $name $net
-    dict set touched [$branch getName] $branch
   }
   return [list $count $touched]
+}
+
+# clock pins of registers over the stage's slew bound on the loaded parasitics
+proc clock_slew_misses {} {
+  global clock_slew_slow
+  set count 0
+  foreach pin [get_pins */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_slew_slow} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Hold and setup endpoints in every mode at both corners, each read in a session of its own
@@ -681,6 +736,7 @@ set antenna_round1 [reroute $touched]
 lappend summary "round 1 reroute: $antenna_round1 nets over the antenna ratio after the diode rounds"
 extract_as 5_eco_round1
 lassign [electrical_misses] slew_round1 capacitance_round1
+set clock_round1 [clock_slew_misses]
 
 # A second round on the new extraction, where a net inside the chip still misses a slew or capacitance
 # limit, or an endpoint misses setup or hold in any mode at either corner. On F6b's database the first round
@@ -688,11 +744,15 @@ lassign [electrical_misses] slew_round1 capacitance_round1
 # -0.127 ns, at a buffer SRAM's data pin and the scan data pins of registers with a chain).
 lassign [timing_lists $build/5_eco_round1.odb $build/5_eco_round1_output round1] hold setup q
 set misses [dict size [electrical_nets $build/reports/5_eco_round1_misses.txt 1.0]]
-lappend summary "round 1 extracted: $slew_round1 slew and $capacitance_round1 capacitance misses, $misses nets inside the chip; [below $setup 0] setup and [below $hold 0] hold endpoints below 0 ns"
-if {$misses || [below $setup 0] || [below $hold 0]} {
+lappend summary "round 1 extracted: $slew_round1 slew and $capacitance_round1 capacitance misses, $misses nets inside the chip; $clock_round1 clock pins over $clock_slew_slow ns of slew; [below $setup 0] setup and [below $hold 0] hold endpoints below 0 ns"
+if {$misses || $clock_round1 || [below $setup 0] || [below $hold 0]} {
   remove_fillers
   global_route -start_incremental
   set touched {}
+  set clock_count 0
+  if {$clock_round1} {
+    lassign [far_clock_sinks] clock_count touched
+  }
   set skew_cells 0
   set skew_chains 0
   set skew_mended 0
@@ -704,12 +764,13 @@ if {$misses || [below $setup 0] || [below $hold 0]} {
   set electrical {}
   if {$misses} {
     set electrical [electrical_nets $build/reports/5_eco_round1.txt $electrical_margin]
-    lassign [buffer_drivers $electrical 2] driver_count touched
+    lassign [buffer_drivers $electrical 2] driver_count driver_touched
+    set touched [dict merge $touched $driver_touched]
   }
   lassign [hold_delays $hold] hold_pins hold_touched
   lassign [scan_pin_holds] scan_pins scan_touched
   set touched [dict merge $touched $hold_touched $scan_touched [skew_nets]]
-  lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
+  lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
   set antenna_round2 [reroute $touched]
   lappend summary "round 2 reroute: $antenna_round2 nets over the antenna ratio after the diode rounds"
 } else {
@@ -740,6 +801,7 @@ foreach {kind table} [list hold $hold_after setup $setup_after] {
   lappend summary "after: $kind endpoints below 0 ns in any mode or corner: $below; worst [expr {$worst eq {} ? {none} : $worst}]"
 }
 lappend summary "after: slew misses $slew_before before, $slew_after after; capacitance misses $capacitance_before before, $capacitance_after after"
+lappend summary "after: clock pins over $clock_slew_slow ns of slew: [clock_slew_misses]"
 set channel [open $build/reports/5_eco.txt w]
 foreach line $summary {
   puts $line
