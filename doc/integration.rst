@@ -8,10 +8,10 @@ and it replaces the hub board's FPGA with the same pinout and report timing. The
 tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
 specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Each figure below names the run that produced it or the constraint file that sets it. Run F9 (RTL a102f4c, scripts
-of 9269110 and, from the ECO stage on, 502d9ba; sign-off at 406ce50) is the build of the whole sign-off run of
-record; figures of the earlier builds F4 (scripts 6642331) and F6b of the same RTL are named as such. The design is
-not signed off (Known limits and open items).
+Each figure below names the run that produced it or the constraint file that sets it. Run F11 (RTL a102f4c; the
+stages up to routing from a clean build of fb2042d, run F10, and the ECO stage, finish and GDS from a09a18a;
+sign-off at a09a18a) is the build of the whole sign-off run of record; figures of the earlier builds F4 (scripts
+6642331), F6b and F9 of the same RTL are named as such. The design is signed off (Known limits and open items).
 
 
 Pads and supplies
@@ -21,7 +21,7 @@ The ring holds 35 signal pads, six VDD and six VSS core supply pads, and four IO
 pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. Every pad carries a 70 × 70 um bond pad
 (``bondpad_70x70``) on TopMetal2, and the kit's pad fillers close the gaps between pads. The order below is the
 one that ``flow/cirt/pads.tcl`` places, and every position and centre was read back from the routed DEF of run
-F4.
+F4; each centre equals that of run F11's finished database.
 
 Positions count from south to north on the west and east sides, and from west to east on the north and south
 sides. The last column gives the bond pad's centre along its side, in um from the die's south-west corner. Across
@@ -116,8 +116,8 @@ drop analysis feeds the core grid at all six VDD and all six VSS pads (``[power]
 every core supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
 a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
-Full-load power is 70.76 mW at the typical corner (checks/power) and 73.02 mW by sign-off's power item, with
-workload activity on the final netlist (run F9).
+Full-load power is 71.25 mW at the typical corner (checks/power) and 73.46 mW by sign-off's power item, with
+workload activity on the final netlist (run F11).
 
 
 Clocks
@@ -171,10 +171,10 @@ runs on the functional clocks (``sdc/mbist.sdc`` reads ``sdc/func.sdc``). With `
 ``ring_clk`` and ``clk_rpt`` domains take ``clk_core`` through the test clock multiplexers, and ``rpt_clk`` is then
 the inverse of ``clk_core``.
 
-The clock trees of run F9 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
+The clock trees of run F11 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
 the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider.
 The latest ``clk_core`` sinks are registers that the ECO stage clocks later, through buffer and delay-cell chains on
-their clock pins, to meet setup (``u_tracker.state_x0[10]`` at 5.089 ns at the slow corner).
+their clock pins, to meet setup (``u_merger.derotated_im_q[0]`` at 5.113 ns at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +186,20 @@ their clock pins, to meet setup (``u_tracker.state_x0[10]`` at 5.089 ns at the s
      - Fast corner (ns)
    * - ``clk_core``
      - 9,366
-     - 3.378 to 5.089
-     - 1.649 to 2.536
+     - 3.620 to 5.113
+     - 1.794 to 2.647
    * - ``win_clk``
      - 175
-     - 1.924 to 2.071
-     - 0.910 to 0.958
+     - 2.183 to 2.254
+     - 1.011 to 1.086
    * - ``ring_clk``
      - 94
-     - 2.222 to 2.606
-     - 1.206 to 1.382
+     - 2.228 to 2.612
+     - 1.194 to 1.368
    * - ``clk_rpt``
      - 72
-     - 5.296 to 5.350
-     - 2.497 to 2.523
+     - 5.375 to 5.420
+     - 2.570 to 2.591
 
 
 Resets
@@ -407,8 +407,8 @@ Each memory is marched over its own depth, 512 rows, or 256 for ``u_state``.
 
 Clearing ``port_reset`` or ``engine_reset`` during a run aborts it, sets ``mbist_done`` and keeps the failures
 found so far. ``rst_n`` stops a run and clears every flag. A MEM command during a run is refused. On the final
-netlists of runs F4 and F9, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck on any one
-memory sets that memory's flag alone.
+netlists of runs F4, F9 and F11, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck
+on any one memory sets that memory's flag alone.
 
 
 Scan
@@ -468,9 +468,10 @@ The scan outputs are constrained for a strobe with up to 10 ns of setup before t
 Chains
 ------
 
-The chain order follows the placement, so the lengths are those of one build. Run F4 gave the lengths below, which
-count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``, where M leaves out the
-tail. The flops of the smaller clock domains stand as one block inside a chain, between ``clk_core`` flops.
+The chain order follows the placement, so the lengths are those of one build. Run F4 gave the lengths below, and
+run F11's are the same; they count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``,
+where M leaves out the tail. The flops of the smaller clock domains stand as one block inside a chain, between
+``clk_core`` flops.
 
 .. list-table::
    :header-rows: 1
@@ -531,11 +532,11 @@ tail. The flops of the smaller clock domains stand as one block inside a chain, 
      - 1,209
      -
 
-Runs F4 and F9 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their final netlists
-``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain at 25 MHz,
-and each chain delivers it unchanged after exactly its length. Only shift is constrained and simulated. The modes
-are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is constrained and no
-test patterns are generated.
+Runs F4, F9 and F11 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their
+final netlists ``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain
+at 25 MHz, and each chain delivers it unchanged after exactly its length. Only shift is constrained and
+simulated. The modes are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is
+constrained and no test patterns are generated.
 
 
 Input sender
@@ -566,7 +567,7 @@ Hand-off views
 ``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
 LEF, Liberty at the slow, typical and fast corners (each from its own RC corner, without a driving cell on the
 clock ports), the netlist, SPEF at each corner and the SDC of each mode (func, shift and mbist), and reads the LEF
-and Liberty back against the netlist's ports. On run F9 it ended in VIEWS PASS. The Liberty views carry no arcs
+and Liberty back against the netlist's ports. On run F11 it ended in VIEWS PASS. The Liberty views carry no arcs
 for ``rpt_data`` and ``rpt_valid``, since their clock is generated inside the chip: time the report port from the
 netlist, SPEF and SDC.
 
@@ -574,10 +575,9 @@ netlist, SPEF and SDC.
 Known limits and open items
 ===========================
 
-The design is not signed off. The whole sign-off run of record, on run F9 at 406ce50, ended in SIGNOFF FAIL with
-28 checks passed, DRC, LVS, rtl, slack at every corner, electrical and clocks among them, and one failed: the die
-area. The items that stay open, and the limits of what was checked, are listed below with their figures from that
-run.
+The design is signed off. The whole sign-off run of record, on run F11 at a09a18a, ended in SIGNOFF PASS in the
+modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at every corner,
+electrical, clocks and the die area among them. The items below are the limits of what was checked, with their figures from that run.
 
 .. list-table::
    :header-rows: 1
@@ -585,28 +585,28 @@ run.
 
    * - Item
      - State
-   * - Die area
-     - Not met: 3,197.76 x 3,197.88 um, 10,226,072 um2, against the RTL-freeze outline's 10,220,000 um2. The
-       floorplan derived the core's width from the synthesised area. It now holds the frozen core (die 3,195.36 x
-       3,197.88 um); no whole run has built that outline yet, and the pad positions of the east side and the
-       figures above will move with it.
    * - Slack margins
-     - Met with little room: setup +0.052 ns at the slow corner in func and mbist, 188 endpoints under 0.3 ns; hold
-       +0.056 ns at the fast corner.
+     - Met with little room: setup +0.015 ns at the slow corner in func and mbist, 193 endpoints under 0.3 ns; hold
+       +0.054 ns at the fast corner.
    * - RC corners
      - The slow and fast corners use the kit's nominal extraction rules with capacitance scaled by 1.12 and 0.88,
        an estimate of the RC spread rather than corner rules.
    * - Netlist against RTL
-     - Passes; 934 of 32,443 compare points rest on 20,000 random cycles rather than a proof.
+     - Passes; 934 of 32,443 compare points rest on 20,000 random cycles rather than a proof, and the comparison
+       holds scan_en at 0.
    * - Clock spread
-     - ``clk_core`` insertion spans 3.38 to 5.09 ns at the slow corner, partly skew that the ECO stage adds for setup;
-       the scan chains are not reordered by tree branch, and hold repair placed about 7,900 delay cells in all.
+     - ``clk_core`` insertion spans 3.62 to 5.11 ns at the slow corner, partly skew that the ECO stage adds for setup
+       (3.62 to 4.71 ns before it); the scan chains are not reordered by tree branch, and hold repair placed about
+       8,200 delay cells in all, about 6,000 of them for the shift margin of 0.2 ns.
+   * - Timed simulation
+     - Scan and MBIST with SDF delays at slow and fast pass, but Icarus makes no setup or hold checks, and the
+       typical corner was not simulated.
    * - Mutants
      - 26 of 30 caught, at the bar; the four survivors change nothing that the pins can observe (run record Mutant
        survivors, Remaining survivors).
    * - Size
-     - 128,394 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
-       rather than the 2.77 mm of the plan (run F9).
+     - 128,210 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+       rather than the 2.77 mm of the plan (run F11).
 
-The report port meets its budget on run F9 (+0.675 ns setup at the slow corner, +7.70 ns hold at fast), and no
+The report port meets its budget on run F11 (+0.798 ns setup at the slow corner, +7.645 ns hold at fast), and no
 SRAM pin breaks its slew limit.

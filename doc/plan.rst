@@ -1166,40 +1166,42 @@ command's default for power. The full-load power at the slow corner is reported 
 either budget.
 
 
-As built (run F9)
-=================
+As built (run F11)
+==================
 
-Run F9 is the database of the whole sign-off run of record (README, runs/signoff_f9.rst); the figures below come
+Run F11 is the database of the whole sign-off run of record (README, runs/signoff_f11.rst): the stages up to
+routing of run F10, a clean build of fb2042d, and the ECO stage, finish and GDS of a09a18a. The figures below come
 from its database and its reports, and were measured by the named script.
 
 Floorplan
-   Die 3,197.76 x 3,197.88 um and core 2,472.00 x 2,472.12 um (6.111 mm2) in F9: the floorplan derived the core's
-   width from the synthesised area, which put the die 0.06% over the RTL-freeze outline. The floorplan now holds
-   the frozen core of 2,469.60 x 2,472.12 um in a die of 3,195.36 x 3,197.88 um, and stops if a synthesis needs over
-   2% more width; no whole run has built that outline yet. Eleven SRAMs stand in the columns drawn above, R0 and MX
-   only. Utilization is 56.9% of the core with the tree, hold, repair and ECO cells (scripts/clock_report.tcl), against
-   the 53% target; 128,394 cells, 1.883 mm2. The SRAM inputs whose drivers stand over 150 um away have a buffer beside
-   the pin, and each SRAM a clock buffer beside its clock pins, so that the SRAM views' 0.38 ns slew limit at the fast
-   corner holds.
+   Die 3,195.36 x 3,197.88 um (10,218,378 um2) and core 2,469.60 x 2,472.12 um, the RTL-freeze outline, which the
+   floorplan holds and stops on if a synthesis needs over 2% more core width. Eleven SRAMs stand in the columns
+   drawn above, R0 and MX only. Utilization is 57.0% of the core with the tree, hold, repair and ECO cells
+   (scripts/clock_report.tcl), against the 53% target; 128,210 cells, 1.885 mm2. The SRAM inputs whose drivers
+   stand over 150 um away have a buffer beside the pin, and each SRAM a clock buffer beside its clock pins, so that
+   the SRAM views' 0.38 ns slew limit at the fast corner holds.
 
 Clock structure
    clk_core enters at its pad, feeds the root clock gates at the top of the register tree, and a buffered tree of
    sg13g2_buf_16 with clusters of at most eight sinks (Liberty's fanout limit binds clock nets too). At the slow
-   corner the flops' insertion is 3.38 to 5.09 ns (mean 3.88, spread 1.71 ns; 1.65 to 2.54 ns at fast): the latest
+   corner the flops' insertion is 3.62 to 5.11 ns (mean 4.04, spread 1.49 ns; 1.79 to 2.65 ns at fast): the latest
    sinks are registers that the ECO stage clocks later through buffer and delay-cell chains on their clock pins to
-   meet setup (the latest, u_tracker.state_x0[10], at 5.09 ns), so the spread is partly intended skew. win_clk 1.92
-   to 2.07 ns, ring_clk 2.22 to 2.61 ns and clk_rpt 5.30 to 5.35 ns (scripts/clock_report.tcl). The forwarded report
-   clock passes an inverter and a delay cell (sg13g2_dlygate4sd3_1) before its pad, which places its edge inside the
-   report data's window. Hold repair placed 1,586 cells for func, 196 for the report crossings and 6,051 for shift
-   before routing, 28 after global route and 12 in the ECO stage. The scan chains are stitched at placement, before
-   the tree, and are not reordered by tree branch.
+   meet setup (the latest, u_merger.derotated_im_q[0], at 5.11 ns), so the spread is partly intended skew; before
+   the ECO stage it was 3.62 to 4.71 ns (runs/clock_and_hold_cells.rst). The ECO stage also gives registers on
+   upper tree nets a clock buffer of their own where their clock pin's slew would pass 0.165 ns at slow (17 such
+   buffers in F11). win_clk 2.18 to 2.25 ns, ring_clk 2.23 to 2.61 ns and clk_rpt 5.38 to 5.42 ns
+   (scripts/clock_report.tcl). The forwarded report clock passes an inverter and a delay cell
+   (sg13g2_dlygate4sd3_1) before its pad, which places its edge inside the report data's window. Hold repair
+   placed 1,842 cells for func, 199 for the report crossings and 6,006 for shift before routing, 111 after global
+   route, and the ECO stage put delay cells on 6 endpoints and 10 scan pins. The scan chains are stitched at
+   placement, before the tree, and are not reordered by tree branch.
 
 Power grid
    Metal1 follow-pins, TopMetal1 vertical and TopMetal2 horizontal straps of 4 um at a 60 um pitch, a TopMetal1 and
    TopMetal2 core ring of 10 um fed by the six VDD and six VSS pads, and Metal5 straps of 2.2 um at an 18.9 um pitch
-   over the SRAMs to their Metal4 supply pins. At 1.25 times full load the static drop is 4.41 mV (0.37%) on VDD and
-   3.75 mV (0.31%) on VSS at the feed points that sign-off judges, and 0.48% and 0.36% fed at the supply pads' bond
-   pads (checks/power on run F9). On the west and east sides no VDD stub joins a VDD pad to the
+   over the SRAMs to their Metal4 supply pins. At 1.25 times full load the static drop is 4.63 mV (0.39%) on VDD and
+   4.25 mV (0.35%) on VSS at the feed points that sign-off judges, and 0.51% and 0.40% fed at the supply pads' bond
+   pads (checks/power on run F11). On the west and east sides no VDD stub joins a VDD pad to the
    ring (each VDD pad has a VSS stub beside it and each VSS pad a VDD stub), and the north and south sides have none:
    VDD reaches the ring through the pad cells' supply bus, which the bond-pad feed includes (runs/ir_drop.rst).
 

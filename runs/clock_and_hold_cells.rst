@@ -266,8 +266,9 @@ function, and that is to be seen at the next whole run.
 Next run
 --------
 
-C3 (C1 and the folded gates) goes into the flow after the release is made from F10's database, since F10 is
-built by the flow of fb2042d and the release must rebuild from its own checkout. Its detailed route and sign-off
+C3 (C1 and the folded gates) goes into the flow after the release is made from F10's stages (the release is run
+F11, F10 with its ECO stage run again; signoff_f11.rst), since those are built by the flow of fb2042d and the
+release must rebuild from its own checkout. Its detailed route and sign-off
 are not known: the shift hold at 0.1 ns rests on the ECO stage's hold repair in shift at both corners (margin
 0.05 ns on extracted parasitics) and on the functional mode's record at 0.1 ns, and the fold on sign-off's
 equivalence and clock checks. Until that run, clk_core's spread on the database of record stays open.

@@ -243,21 +243,33 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - signoff_f9.rst, eco_stage.rst
    * - F10
      - fb2042d (flow inputs as at 14c7e02), a clean checkout, 12 threads; moved to a290c7a before sign-off (no flow input changed)
-     - route, ECO stage (two rounds: 0 setup and 0 hold endpoints below 0 ns on its own extraction, worst setup +0.014 func slow, hold +0.058 shift fast), finish, GDS; sign-off not run
+     - route, ECO stage (two rounds: 0 setup and 0 hold endpoints below 0 ns on its own extraction, worst setup +0.014 func slow, hold +0.058 shift fast), finish, GDS; sign-off stopped after clocks failed on 3 of 9,685 clock pins at typical (up to 164.29 ps against 150 ps)
      - -0.499 at global route (estimate); -0.528 in the route stage's report, -0.773 on its second extracted round (5_route_eco.txt)
      - -5.017 at global route; -7.989 in the route stage's report
      - -0.315 in the route stage's report
      - 0
      - 0 router violations; DRC not run
-     - 128,032
-     - 1.882
-     - clock_and_hold_cells.rst (probes and trials on its placement and tree)
+     - 128,201
+     - 1.885
+     - signoff_f11.rst; clock_and_hold_cells.rst (probes and trials on its placement and tree)
+   * - F11
+     - F10's stages up to routing; ECO stage, finish and GDS of a09a18a in a clean checkout with F10's build folder copied; sign-off at a09a18a in the same make
+     - ECO stage (17 clock buffers for clock slew in round 1), finish, GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed, none failed
+     - +0.015 (sign-off and make timing, func and mbist, slow)
+     - 0
+     - +0.054 (every mode, fast)
+     - 0
+     - DRC 3 of 3 and LVS 25 of 25 pass; 0 router violations, 0 antenna nets
+     - 128,210
+     - 1.885
+     - signoff_f11.rst
 
-Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f9.rst
-(run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
+Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
+(runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of the database of record),
+signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
 (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps and the cause of the earlier factor of 12,
 F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
 (sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
 stages, where the clk_core spread and the hold cells come from, and trials C1 to C3 on its placement).
 
-runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F9, at 406ce50) and committed as written.
+runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F11, at a09a18a) and committed as written.
