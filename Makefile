@@ -38,7 +38,7 @@ endef
 $(eval $(call inputs,synth,design.json $(RTL_FILES) $(BLOCK)/setup.tcl $(BLOCK)/synth.tcl $(BLOCK)/abc.script))
 $(eval $(call inputs,floorplan,$(BUILD)/1_synth.v $(COMMON) $(FLOW_SDC) $(BLOCK)/floorplan.tcl $(BLOCK)/pads.tcl $(BLOCK)/macros.tcl $(BLOCK)/keepouts.tcl $(BLOCK)/scan.tcl $(BLOCK)/pdn.tcl))
 $(eval $(call inputs,place,$(BUILD)/2_floorplan.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/scan.tcl $(BLOCK)/place.tcl))
-$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/clock.tcl))
+$(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/scan.tcl $(BLOCK)/clock.tcl))
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/hold.tcl))
 $(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
@@ -58,14 +58,14 @@ $(BUILD)/4_cts.odb: $(BUILD)/inputs/cts.sha
 	$(OPENROAD) $(BLOCK)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
 
 # hold repair: the functional mode at both corners (the mbist mode reads the same constraints), the
-# crossings between clk_core and clk_rpt at the fast corner alone, then shift at both corners, whose 40 ns
-# period leaves room for a wider margin on the scan paths
+# crossings between clk_core and clk_rpt at the fast corner alone, then shift at both corners with the same
+# margin (0.2 ns there bought about 6,000 delay cells more, runs/clock_and_hold_cells.rst)
 $(BUILD)/4_hold.odb: $(BUILD)/inputs/hold.sha
 	HOLD_FROM=4_cts HOLD_TO=4_hold_func HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.1 \
 	  $(OPENROAD) $(BLOCK)/hold.tcl > $(BUILD)/logs/4_hold_func.log 2>&1 || (tail -20 $(BUILD)/logs/4_hold_func.log; exit 1)
 	HOLD_FROM=4_hold_func HOLD_TO=4_hold_report HOLD_CORNER=fast HOLD_SCOPE=report HOLD_MARGIN=0.1 \
 	  $(OPENROAD) $(BLOCK)/hold.tcl > $(BUILD)/logs/4_hold_report.log 2>&1 || (tail -20 $(BUILD)/logs/4_hold_report.log; exit 1)
-	HOLD_FROM=4_hold_report HOLD_TO=4_hold HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.2 FLOW_SDC=sdc/shift.sdc \
+	HOLD_FROM=4_hold_report HOLD_TO=4_hold HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.1 FLOW_SDC=sdc/shift.sdc \
 	  $(OPENROAD) $(BLOCK)/hold.tcl > $(BUILD)/logs/4_hold.log 2>&1 || (tail -20 $(BUILD)/logs/4_hold.log; exit 1)
 
 # global route is its own stage, so that overflow and setup are judged before the long detailed route
@@ -75,7 +75,7 @@ $(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
 	$(OPENROAD) $(BLOCK)/global_route.tcl > $(BUILD)/logs/5_grt_setup.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_setup.log; exit 1)
 	HOLD_FROM=5_grt_setup HOLD_TO=5_grt_func HOLD_CORNER=both HOLD_SCOPE=core \
 	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt_func.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_func.log; exit 1)
-	HOLD_FROM=5_grt_func HOLD_TO=5_grt_shift HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.2 FLOW_SDC=sdc/shift.sdc \
+	HOLD_FROM=5_grt_func HOLD_TO=5_grt_shift HOLD_CORNER=both HOLD_SCOPE=core HOLD_MARGIN=0.1 FLOW_SDC=sdc/shift.sdc \
 	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt_shift.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt_shift.log; exit 1)
 	HOLD_FROM=5_grt_shift HOLD_TO=5_grt HOLD_CORNER=fast HOLD_SCOPE=report \
 	  $(OPENROAD) $(BLOCK)/grt_hold.tcl > $(BUILD)/logs/5_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_grt.log; exit 1)

@@ -1,5 +1,6 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 source [file join $block_dir query.tcl]
+source [file join $block_dir scan.tcl]
 
 # Tree and setup repair at the slow corner alone. With several corners in one session the forwarded
 # clock's latency mixes them, and repair chases report port misses that sign-off does not see.
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer Metal5
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 100 -apply_ndr none -balance_levels
 set_propagated_clock [all_clocks]
 
 # The builder's top level drove 16 branches of one gated tree, and Liberty's fanout limit of 8 binds clock
@@ -243,6 +244,10 @@ proc balance_net {net} {
       set short [expr {$short - $count * $step}]
       lappend cells {*}[lrepeat $count $cell]
     }
+    # the last step rounds to the nearest cell, so that up to half a step stays short, not a whole one
+    if {$short > [lindex $delay_steps end] / 2.0} {
+      lappend cells [lindex $delay_steps end-1]
+    }
     if {[llength $cells]} {
       delay_pin [lindex $item 0] $cells
       incr added [llength $cells]
@@ -284,6 +289,7 @@ foreach inst [$block getInsts] {
     puts "root clock gate [plain_name $inst] on [$tap getName]"
   }
 }
+
 repair_clock_nets
 update_clock_timing
 
@@ -407,6 +413,10 @@ estimate_parasitics -placement
 repair_clock_nets
 update_clock_timing
 report_clock_skew > $build/reports/4_cts_skew.txt
+
+# chains restitched leaf by leaf of the built tree
+stitch_scan_chains_by_leaf
+estimate_parasitics -placement
 
 # repair on the balanced tree
 repair_design

@@ -6,6 +6,30 @@ load_stage 2_floorplan slow
 source [file join $block_dir query.tcl]
 source [file join $block_dir scan.tcl]
 
+# A gate that synthesis put below another gate (a register enable inside a gated domain) passes the clock
+# only after both gates and their trees. Each such gate takes the clock above the upper gate instead and its
+# enable ANDed with the upper gate's: both latches open while the clock is low, so the gated clock is the same.
+set folded 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_cell} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $gate_cell} continue
+  set upper [$driver getInst]
+  incr folded
+  set and [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_and2_1] gate_fold_$folded]
+  set enable [odb::dbNet_create [ord::get_db_block] gate_fold_net_$folded]
+  [$and findITerm A] connect [[$upper findITerm GATE] getNet]
+  [$and findITerm B] connect [[$inst findITerm GATE] getNet]
+  [$and findITerm X] connect $enable
+  [$inst findITerm GATE] disconnect
+  [$inst findITerm GATE] connect $enable
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect [[$upper findITerm CLK] getNet]
+}
+puts "clock gates folded onto the clock above their upper gate: $folded"
+global_connect
+
 # one tie cell for each tied pin, placed with the logic
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]

@@ -51,12 +51,10 @@ proc replace_scan_flops {} {
 # (the pad of win_data[i]) to scan_tail[i]. The tail is a scan flop too and takes the chain on its scan
 # input, so that its D keeps scan_in[i] as the RTL has it and the functional netlist stays equal.
 proc stitch_scan_chains {} {
-  global scan_chains
   set block [ord::get_db_block]
   set strip [ord::microns_to_dbu 40.0]
   set flops {}
-  set tails [scan_tails]
-  set tail_names [lmap inst [dict values $tails] {$inst getName}]
+  set tail_names [lmap inst [dict values [scan_tails]] {$inst getName}]
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst getName] in $tail_names} continue
     lassign [$inst getLocation] x y
@@ -64,7 +62,49 @@ proc stitch_scan_chains {} {
     set key [expr {$row % 2 ? -$x : $x}]
     lappend flops [list $row $key $inst]
   }
-  set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+  cut_chains [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+}
+
+# After the clock tree, the same serpentine and cut with each flop keyed by the centre of the flops on its
+# clock net, so that a leaf's flops follow one another and most hops join two flops of one leaf, whose
+# clocks arrive together.
+proc stitch_scan_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set strip [ord::microns_to_dbu 40.0]
+  set tail_names [lmap inst [dict values [scan_tails]] {$inst getName}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst getName] in $tail_names} continue
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getId] $inst
+  }
+  set flops {}
+  dict for {leaf insts} $leaves {
+    set xs 0
+    set ys 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set row [expr {$ys / [llength $insts] / $strip}]
+    set key [expr {$row % 2 ? -$xs / [llength $insts] : $xs / [llength $insts]}]
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      lappend flops [list $row $key $leaf [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+  }
+  foreach index {3 2 1 0} {
+    set flops [lsort -integer -index $index $flops]
+  }
+  cut_chains [lmap entry $flops {list [lindex $entry 0] [lindex $entry 1] [lindex $entry 4]}]
+}
+
+# The ordered flops are cut into equal chains, chain i from scan_in[i] (the pad of win_data[i]) to
+# scan_tail[i]. The tail is a scan flop too and takes the chain on its scan input, so that its D keeps
+# scan_in[i] as the RTL has it and the functional netlist stays equal.
+proc cut_chains {flops} {
+  global scan_chains
+  set tails [scan_tails]
   set flops [group_by_domain $flops]
   if {[dict size $tails] != $scan_chains} {
     error "[dict size $tails] scan_tail flops, not $scan_chains"
