@@ -23,7 +23,11 @@ database. `make signoff` from the release's own checkout into an empty folder bu
 unless it names another run.
 
 Trials on F10's placement (runs/clock_and_hold_cells.rst) found where the clock spread and most hold cells come
-from and took them down at the tree and global-route stages; they are not in the flow of this release.
+from and took them down at the tree and global-route stages; they are not in the flow of this release. Since
+48b63c5, after the release (tag v1.0 at d9e83f5), main's flow holds trial C3 (second-level clock gates folded onto
+the clock above their upper gate, tree with -balance_levels, scan chains restitched by clock leaf, shift hold
+margin 0.1 ns). CI passes on it through placement and early sign-off; no whole run of it has been routed or signed
+off, so main's flow no longer builds F11's database: `git checkout v1.0` does.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
@@ -55,7 +59,8 @@ from and took them down at the tree and global-route stages; they are not in the
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
 Closed: every item of the sign-off command (signoff/pending is empty) and every target marked met above. Open: the
-clock spread and hold-cell count (trial C3 in runs/clock_and_hold_cells.rst is not in the released flow), the core
+clock spread and hold-cell count (trial C3, runs/clock_and_hold_cells.rst, is in main's flow since 48b63c5 but not in the released one, and no
+whole run of it has been made), the core
 utilization (57.0% against the planned 53%) and the instance count (128,210 against the plan's estimate of about
 32,000). The run records are under `runs/`.
 
