@@ -59,10 +59,9 @@ off, so main's flow no longer builds F11's database: `git checkout v1.0` does.
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
 Closed: every item of the sign-off command (signoff/pending is empty) and every target marked met above. Open: the
-clock spread and hold-cell count (trial C3, runs/clock_and_hold_cells.rst, is in main's flow since 48b63c5 but not in the released one, and no
-whole run of it has been made), the core
-utilization (57.0% against the planned 53%) and the instance count (128,210 against the plan's estimate of about
-32,000). The run records are under `runs/`.
+clock spread and hold-cell count (trial C3, runs/clock_and_hold_cells.rst, is in main's flow since 48b63c5 but not
+in the released one, and no whole run of it has been made), the core utilization (57.0% against the planned 53%)
+and the instance count (128,210 against the plan's estimate of about 32,000). The run records are under `runs/`.
 
 ## Tools
 
