@@ -275,4 +275,107 @@ equivalence and clock checks. Until that run, clk_core's spread on the database 
 
 C3 went into the flow at 48b63c5, after release 1.0 (tag v1.0), with the tree stage reading scan.tcl as an input.
 CI passed on it (synthesis, floorplan and placement with the folded gates, the floorplan and scan check, early
-sign-off, four-state simulation); the stages after placement have not run from that commit.
+sign-off, four-state simulation). Run F12 below is the first whole run of it.
+
+Run F12: main's flow with C3, from an empty build folder
+--------------------------------------------------------
+
+Run F12 is ``make signoff`` on a clean checkout of 5756efd (main's flow, which holds C3 since 48b63c5) into an
+empty build folder, at twelve threads, as F10 was run. Synthesis gives the same netlist as F10's (``1_synth.v``
+byte for byte). The stages' own reports and logs, against F10 and the trial:
+
+.. code-block:: text
+
+                                   F10 (as built)       C3 (trial, 3 threads)   F12 (main's flow, 12 threads)
+   gates folded at placement       none                 64                      64
+   placement setup WNS / TNS ns    -0.014 / -0.016      -0.002 / -0.002         -0.002 / -0.002
+   tree stage setup WNS / TNS ns   -0.676 / -1.504      -0.401 / -1.818         -0.401 / -1.818
+   clk_core at slow, hold stage    3.620 to 4.713       3.467 to 4.170          3.467 to 4.170
+   spread ns                       1.093                0.703                   0.703
+   hold-stage cells                8047                 1320                    1320 (1042 func, 263 report, 15 shift)
+   global route setup WNS / TNS    -0.499 / -5.017      -0.452 / -5.985         -0.452 / -5.985
+   global route hold rounds        111 func, shift      26 func, 29 shift       41 func, 65 shift
+                                   not within margin
+   overflow                        0                    0                       0
+   after global route              127,662 cells        120,899 cells           120,899 cells
+                                   1,878,555 um2 56.9%   1,763,345 um2 55.0%      1,763,345 um2 55.0%
+
+(clk_core at slow from ``clock_spread_probe.tcl`` on a copy of F12's ``4_hold.odb``, functional constraints,
+placement parasitics.) Up to global route's setup session F12 repeats the trial's figures; its hold rounds at
+global route differ from the trial's, which ran at three threads.
+
+The fold on sign-off's logic checks: ``signoff run signoff/cirt.toml --only equiv,structure,crossings,rtl`` with
+``-D odb=`` a copy of F12's ``3_place.odb`` (the placed netlist with the 64 folded gates and the scan chains), in a
+folder of its own at three threads, as printed:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  crossings    13 of 13 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 87 s
+           note: compared only with scan_en = 0
+   PASS  rtl          7 of 7 items passed, 1108 s
+           note: not a full proof: 934 of 32443 compare points rest on 20000 random cycles (...)
+   SIGNOFF PARTIAL cirt (not signed off): 4 passed; not run: (the other checks)
+
+So the folded netlist is proved equal to the synthesised one (with scan_en at 0, as for every netlist here),
+before the tree; the clock checks of sign-off (clocks, slack) need the routed database.
+
+The routed stages of F12 (the route stage's two extracted rounds, the ECO stage's two rounds, finish), against
+F10 and F11, as their reports print:
+
+.. code-block:: text
+
+                                        F10 / F11 (F11 = F10 with a09a18a's ECO stage)    F12
+   route stage, first detailed route    0 router violations                               0 router violations
+   route stage, extracted rounds        -0.773 ns on its second round (F10)               -0.911 / -0.831 ns (TNS -6.336 / -3.493)
+   ECO stage, after (F11 / F12)         0 setup and 0 hold endpoints below 0 ns           1 setup endpoint below 0 ns
+                                        worst setup +0.014, hold +0.058 ns                (-0.3365 ns func slow), 0 hold;
+                                                                                          worst hold +0.018 ns func fast
+   ECO stage cells                      59 skew cells, 17 clock buffers (F11)             23 skew cells, 25 clock buffers
+   final cells                          128,210                                           121,418
+   cell area um2, utilization           1,885,388, 57.0%                                  1,768,984, 55.1%
+   clk_core at slow, final              3.620 to 5.113 ns, mean 4.040                     3.467 to 5.201 ns, mean 3.709
+   (scripts/clock_report.tcl)
+   clk_core at slow, final, without     3.621 to 4.713 ns (7,852 pins)                    3.482 to 4.353 ns (8,875 pins)
+   delay cells on the clock path        
+   (clock_spread_probe.tcl)
+   clk_rpt at slow, final               5.375 to 5.420 ns                                 5.572 to 5.612 ns
+
+(F10's and F11's figures are from their records and, for the probe's line, ``clock_spread_probe.tcl`` run on F11's
+``6_final.odb`` beside F12's, both with placement parasitics at slow.) In F12's final tree, 9,364 of 9,366
+clk_core sinks arrive from 3.467 to 4.484 ns (1.017 ns); the other two are registers that the ECO stage clocks
+later for setup by chains of delay cells (4.617 and 5.201 ns). Against F11 the mean insertion is 0.33 ns
+shorter, 6,792 cells and 116,404 um2 fewer, and utilization 55.1% against 57.0%.
+
+Sign-off of F12 (the whole ``signoff run --record`` of ``make signoff``, 12 jobs) failed two checks, both at one
+register. Of the others, 24 passed (lock, design, size, structure, bench, coverage, antenna, placement,
+crossings, equiv, grid, macros, parasitics, electrical, corners, exceptions, constrained, sdc, gatesim, mutants,
+routing, power, ir, rtl) and lvs, drc and goals had not ended when this record was written. The two, as printed:
+
+.. code-block:: text
+
+   FAIL  slack        55 of 57 items passed, 609 s
+           fail setup/func/slow_1p08V_125C: -0.33645 ns (at least 0), win_data[7] to u_core.u_correlator.u_late_magnitude.gen_pipelined.compared_re_q[20]$_DFF_P_/SCD; 1 of 21210 endpoints miss, by 0.3365 ns in all
+           fail setup/mbist/slow_1p08V_125C: -0.33645 ns (at least 0), (the same path)
+   FAIL  clocks       26 of 27 items passed, 820 s
+           fail port_skew/shift/slow_1p08V_125C/clk_core: 1.4328 ns (at most 1.2), u_core.u_correlator.u_late_magnitude.gen_pipelined.compared_re_q[20]$_DFF_P_/CLK at 4.732, mean 3.299; 1 of 38 port registers over
+
+The register is the head of scan chain 7: its SCD reads the pad of win_data[7]. Restitched by clock leaf, chain
+7's segment of the serpentine begins at (1,954, 1,969) um, while the pad stands on the west edge at (140,
+1,395) um: about 2.4 mm of wire from the pad, through a ``sg13g2_buf_4`` and a ``sg13g2_buf_1`` wire buffer
+(0.65 ns slew), against the 2.78 ns that the functional SDC's crossing bound leaves after the port's 5.9 ns.
+``cut_chains`` takes the first flop of each segment as the chain's head wherever the segment begins, with either
+order; F11's chains, stitched in placement order, passed both items at sign-off. The miss stood before the ECO
+stage (-0.402 ns in its ``before`` timing, func slow). The stage's setup repair acts by delaying a register's
+clock, which a path bounded with ``-ignore_clock_latency`` from a port does not see; it tried its chains up to the
+longest, kept the longest though the endpoint stayed short, and did so again in its second round: two chains of
+1.56 ns in all at slow on the register's clock pin, which broke its D input's hold (mended with two delay cells)
+and put it 1.43 ns above the port registers' mean in shift, where it is a port register. The stage's own report
+printed the miss as left (``after: setup endpoints below 0 ns in any mode or corner: 1``, -0.3365 ns).
+
+Fixes for the next run, each at its cause (none is in main's flow yet): start each chain at the end of its
+segment nearer its scan-in pad; in the ECO stage, keep a skew chain only where it raises the endpoint's slack,
+keep chains off port registers, and repair a port-bounded setup miss on its data path (driver sizes and
+buffers). The ECO-stage fixes act on F12's routed database alone, so that F12's ECO stage, finish and sign-off
+can be run again without a new placement.

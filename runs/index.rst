@@ -263,6 +263,17 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 128,210
      - 1.885
      - signoff_f11.rst
+   * - F12
+     - 5756efd (main's flow with trial C3), make signoff from an empty build folder, 12 threads
+     - route, ECO stage (1 setup endpoint below 0 ns left, 0 hold), finish, GDS; whole sign-off with --record: slack and clocks fail at one register, the head of scan chain 7 ; 24 checks passed; lvs, drc and goals had not ended when this row was written
+     - -0.336 (sign-off, func and mbist, slow: win_data[7] into the chain head's SCD)
+     - -0.336
+     - +0.018 (ECO stage's report, func fast)
+     - 0
+     - 0 router violations; antenna, routing and grid pass at sign-off; LVS and DRC not ended
+     - 121,418
+     - 1.769
+     - clock_and_hold_cells.rst (run F12)
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
 (runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of the database of record),
@@ -270,6 +281,7 @@ signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.
 (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps and the cause of the earlier factor of 12,
 F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
 (sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
-stages, where the clk_core spread and the hold cells come from, and trials C1 to C3 on its placement).
+stages, where the clk_core spread and the hold cells come from, trials C1 to C3 on its placement, and run F12, the
+first whole run of main's flow with C3).
 
 runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F11, at a09a18a) and committed as written.

@@ -26,8 +26,16 @@ Trials on F10's placement (runs/clock_and_hold_cells.rst) found where the clock 
 from and took them down at the tree and global-route stages; they are not in the flow of this release. Since
 48b63c5, after the release (tag v1.0 at d9e83f5), main's flow holds trial C3 (second-level clock gates folded onto
 the clock above their upper gate, tree with -balance_levels, scan chains restitched by clock leaf, shift hold
-margin 0.1 ns). CI passes on it through placement and early sign-off; no whole run of it has been routed or signed
-off, so main's flow no longer builds F11's database: `git checkout v1.0` does.
+margin 0.1 ns). Run F12, `make signoff` of 5756efd from an empty build folder at 12 threads, is its first whole
+run: 121,418 cells at 55.1% of the core (F11: 128,210 at 57.0%), and clk_core at slow from 3.467 to 4.484 ns at
+9,364 of 9,366 sinks, mean 3.709 ns (F11: 4.040 ns; scripts/clock_report.tcl and the spread probe, placement
+parasitics). F12 is not signed off: its sign-off failed `slack` and `clocks` at one register, the head of scan
+chain 7, about 2.4 mm from its scan-in pad, which misses setup from win_data[7] by 0.336 ns in func and mbist at
+slow and, with the ECO stage's skew chains on its clock, stands 1.43 ns above the port registers' mean in shift
+(limit 1.2 ns); 24 further checks passed (rtl, equiv, electrical, power, ir, routing and antenna among them), and
+lvs, drc and goals had not ended when this was written. The causes and the fixes for the next run are in
+runs/clock_and_hold_cells.rst (run F12). Main's flow therefore does not build a signed-off database yet, and no
+longer builds F11's: `git checkout v1.0` does.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
@@ -50,7 +58,7 @@ off, so main's flow no longer builds F11's database: `git checkout v1.0` does.
 | Scan: eight chains, win_data to rpt_data | 8 chains of 1,208 or 1,209 flops shift a pattern unchanged, zero delay and with SDF delays at slow and fast | F11, a09a18a, checks/scan, checks/sdf |
 | MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay); all three groups with SDF delays at slow and fast, stuck bits on memories 0, 2, 9 and 10 | F11, a09a18a, checks/mbist, checks/sdf |
 | No control output unknown after reset | passes on the final netlist | F11, a09a18a, checks/fourstate |
-| Clock insertion delay, slow corner | clk_core 3.620 to 5.113 ns (spread 1.493 ns; the latest sinks are registers that the ECO stage clocks later for setup), win_clk 2.183 to 2.254 ns, ring_clk 2.228 to 2.612 ns, clk_rpt 5.375 to 5.420 ns (scripts/clock_report.tcl). Open: before the ECO stage the tree (F10's, which F11 keeps) spreads 1.09 ns (3.62 to 4.71 ns), its late end the merger's two-gate branch, and the shift hold margin of 0.2 ns costs about 6,000 delay cells that 0.1 ns would not; trial C1 on F10's placement (tree options, scan chains by clock leaf, shift margin 0.1 ns) took 6,616 of the hold stage's 8,047 delay cells out, and trial C3 (C1 with the gates below a gate folded onto the clock above it) brought the spread to 0.70 ns (3.47 to 4.17 ns) and global-route setup to -0.452 ns against F10's -0.499 ns, with no overflow and 55.0% utilization against 56.9%; neither is in the flow of this release (placement parasitics, runs/clock_and_hold_cells.rst) | F11, a09a18a, make checks; F10 probes |
+| Clock insertion delay, slow corner | clk_core 3.620 to 5.113 ns (spread 1.493 ns; the latest sinks are registers that the ECO stage clocks later for setup), win_clk 2.183 to 2.254 ns, ring_clk 2.228 to 2.612 ns, clk_rpt 5.375 to 5.420 ns (scripts/clock_report.tcl). Open: before the ECO stage the tree (F10's, which F11 keeps) spreads 1.09 ns (3.62 to 4.71 ns), its late end the merger's two-gate branch, and the shift hold margin of 0.2 ns costs about 6,000 delay cells that 0.1 ns would not; trial C1 on F10's placement (tree options, scan chains by clock leaf, shift margin 0.1 ns) took 6,616 of the hold stage's 8,047 delay cells out, and trial C3 (C1 with the gates below a gate folded onto the clock above it) brought the spread to 0.70 ns (3.47 to 4.17 ns) and global-route setup to -0.452 ns against F10's -0.499 ns, with no overflow and 55.0% utilization against 56.9%; neither is in the flow of this release (placement parasitics, runs/clock_and_hold_cells.rst). Run F12, the first whole run of main's flow with C3, ends with clk_core at 3.467 to 5.201 ns, 9,364 of 9,366 sinks within 3.467 to 4.484 ns (mean 3.709 ns), and is not signed off | F11, a09a18a, make checks; F10 probes; F12, 5756efd |
 | Clock-pin slew at most 150 ps at typical | met: sign-off clocks 27 of 27 (F10 failed 3 of 9,685 pins at up to 164.29 ps; the ECO stage's fix of a09a18a, runs/signoff_f11.rst) | F11, a09a18a |
 | DRC and LVS clean, GDS with seal ring and fill | met: DRC passes (3 of 3: the kit's decks, density rules included, report nothing outside the black boxes; 756 markers where a bond pad meets its I/O cell are not counted) and LVS passes (25 of 25); antenna, grid, macros and routing pass, routing 6 of 6 with the signal ports on TopMetal1 | F11, a09a18a |
 | Netlist matches the RTL | met: rtl 7 of 7 (934 of 32,443 compare points rest on 20,000 random cycles, not a proof); equiv 6 of 6 (compared with scan_en = 0) | F11, a09a18a |
@@ -60,8 +68,9 @@ off, so main's flow no longer builds F11's database: `git checkout v1.0` does.
 
 Closed: every item of the sign-off command (signoff/pending is empty) and every target marked met above. Open: the
 clock spread and hold-cell count (trial C3, runs/clock_and_hold_cells.rst, is in main's flow since 48b63c5 but not
-in the released one, and no whole run of it has been made), the core utilization (57.0% against the planned 53%)
-and the instance count (128,210 against the plan's estimate of about 32,000). The run records are under `runs/`.
+in the released one; its first whole run, F12, failed sign-off's slack and clocks at the head of scan chain 7), the
+core utilization (57.0% against the planned 53%) and the instance count (128,210 against the plan's estimate of
+about 32,000). The run records are under `runs/`.
 
 ## Tools
 
