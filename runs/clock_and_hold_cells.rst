@@ -349,9 +349,10 @@ later for setup by chains of delay cells (4.617 and 5.201 ns). Against F11 the m
 shorter, 6,792 cells and 116,404 um2 fewer, and utilization 55.1% against 57.0%.
 
 Sign-off of F12 (the whole ``signoff run --record`` of ``make signoff``, 12 jobs) failed two checks, both at one
-register. Of the others, 24 passed (lock, design, size, structure, bench, coverage, antenna, placement,
+register. Of the others, 25 passed (lock, design, size, structure, bench, coverage, antenna, placement,
 crossings, equiv, grid, macros, parasitics, electrical, corners, exceptions, constrained, sdc, gatesim, mutants,
-routing, power, ir, rtl) and lvs, drc and goals had not ended when this record was written. The two, as printed:
+routing, power, ir, rtl, and lvs 25 of 25 after 4,396 s) and drc and goals had not ended when this record was
+written; the stop of the session's runs ended them. The two, as printed:
 
 .. code-block:: text
 

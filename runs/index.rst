@@ -265,12 +265,12 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - signoff_f11.rst
    * - F12
      - 5756efd (main's flow with trial C3), make signoff from an empty build folder, 12 threads
-     - route, ECO stage (1 setup endpoint below 0 ns left, 0 hold), finish, GDS; whole sign-off with --record: slack and clocks fail at one register, the head of scan chain 7 ; 24 checks passed; lvs, drc and goals had not ended when this row was written
+     - route, ECO stage (1 setup endpoint below 0 ns left, 0 hold), finish, GDS; whole sign-off with --record: slack and clocks fail at one register, the head of scan chain 7 ; 25 checks passed, LVS among them; drc and goals had not ended when this row was written
      - -0.336 (sign-off, func and mbist, slow: win_data[7] into the chain head's SCD)
      - -0.336
      - +0.018 (ECO stage's report, func fast)
      - 0
-     - 0 router violations; antenna, routing and grid pass at sign-off; LVS and DRC not ended
+     - 0 router violations; antenna, routing, grid and LVS (25 of 25) pass at sign-off; DRC not ended
      - 121,418
      - 1.769
      - clock_and_hold_cells.rst (run F12)

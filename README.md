@@ -32,8 +32,8 @@ run: 121,418 cells at 55.1% of the core (F11: 128,210 at 57.0%), and clk_core at
 parasitics). F12 is not signed off: its sign-off failed `slack` and `clocks` at one register, the head of scan
 chain 7, about 2.4 mm from its scan-in pad, which misses setup from win_data[7] by 0.336 ns in func and mbist at
 slow and, with the ECO stage's skew chains on its clock, stands 1.43 ns above the port registers' mean in shift
-(limit 1.2 ns); 24 further checks passed (rtl, equiv, electrical, power, ir, routing and antenna among them), and
-lvs, drc and goals had not ended when this was written. The causes and the fixes for the next run are in
+(limit 1.2 ns); 25 further checks passed (rtl, equiv, electrical, power, ir, routing, antenna and lvs among them),
+and drc and goals had not ended when this was written. The causes and the fixes for the next run are in
 runs/clock_and_hold_cells.rst (run F12). Main's flow therefore does not build a signed-off database yet, and no
 longer builds F11's: `git checkout v1.0` does.
 
