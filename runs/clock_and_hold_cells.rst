@@ -273,7 +273,7 @@ are not known: the shift hold at 0.1 ns rests on the ECO stage's hold repair in 
 0.05 ns on extracted parasitics) and on the functional mode's record at 0.1 ns, and the fold on sign-off's
 equivalence and clock checks. Until that run, clk_core's spread on the database of record stays open.
 
-C3 went into the flow at 48b63c5, after release 1.0 (tag v1.0), with the tree stage reading scan.tcl as an input.
+C3 went into the flow at 48b63c5, after release 1.0 (d9e83f5), with the tree stage reading scan.tcl as an input.
 CI passed on it (synthesis, floorplan and placement with the folded gates, the floorplan and scan check, early
 sign-off, four-state simulation). Run F12 below is the first whole run of it.
 

@@ -8,6 +8,13 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 
 ![Routed layout of run F11: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout.png)
 
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
+
+Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
+the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
+
 Release 1.0 is run F11, signed off: its whole `signoff run --record` in the modes func, shift and mbist ended in
 **SIGNOFF PASS** (29 checks passed, none failed; runs/signoff_f11.rst), and the project's checks pass. The RTL is
 frozen at a102f4c (doc/plan.rst, RTL freeze). Run F10 built the RTL-freeze outline (die 3,195.36 x 3,197.88 um,
@@ -24,7 +31,7 @@ unless it names another run.
 
 Trials on F10's placement (runs/clock_and_hold_cells.rst) found where the clock spread and most hold cells come
 from and took them down at the tree and global-route stages; they are not in the flow of this release. Since
-48b63c5, after the release (tag v1.0 at d9e83f5), main's flow holds trial C3 (second-level clock gates folded onto
+48b63c5, after the release (d9e83f5), main's flow holds trial C3 (second-level clock gates folded onto
 the clock above their upper gate, tree with -balance_levels, scan chains restitched by clock leaf, shift hold
 margin 0.1 ns). Run F12, `make signoff` of 5756efd from an empty build folder at 12 threads, is its first whole
 run: 121,418 cells at 55.1% of the core (F11: 128,210 at 57.0%), and clk_core at slow from 3.467 to 4.484 ns at
@@ -35,7 +42,7 @@ slow and, with the ECO stage's skew chains on its clock, stands 1.43 ns above th
 (limit 1.2 ns); 25 further checks passed (rtl, equiv, electrical, power, ir, routing, antenna and lvs among them),
 and drc and goals had not ended when this was written. The causes and the fixes for the next run are in
 runs/clock_and_hold_cells.rst (run F12). Main's flow therefore does not build a signed-off database yet, and no
-longer builds F11's: `git checkout v1.0` does.
+longer builds F11's: a checkout of d9e83f5 does.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
