@@ -1,16 +1,7 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 source [file join $block_dir query.tcl]
 
-# ECO on the routed database, judged on its extracted parasitics: a buffer beside the driver of every net
-# that still breaks a slew or capacitance limit or comes within a tenth of it, delay cells before the data
-# pins that miss hold in any mode at either corner, and a clock buffer beside the registers that a clock
-# net reaches from far away; then an incremental route of the touched nets, and a second round of driver
-# buffers if the new extraction still finds a miss.
-#
-# The route stage's repair_design judges a net by its own wire estimate. On run F4 it reported the net
-# u_core.reference_din[169] repaired, while the extraction gave it 225 fF on an o21ai_1, the largest size of
-# that cell, and 3.75 ns of slew at the slow corner (limit 2.51 ns): its buffer stood at the far end, beside
-# the SRAM's data pin. A buffer beside the driver takes the whole wire off the weak cell.
+# ECO on the routed database, judged on its extracted parasitics
 load_stage 5_route
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -47,22 +38,24 @@ proc find_iterm {pin} {
   return [list $inst $term [$inst findITerm $term]]
 }
 
-# The instance part of a pin name is escaped for get_pins; the port part is left as it is, since a bus bit
-# such as an SRAM's A_DIN[43] matches only unescaped (run F9's second round stopped on that pin).
+# Only the instance part of a pin name is escaped, since a bus pin such as A_DIN[43] matches only unescaped.
+proc sta_escape {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
 proc sta_pin {name} {
   set cut [string last / $name]
   set inst [string range $name 0 [expr {$cut - 1}]]
   set port [string range $name [expr {$cut + 1}] end]
-  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $inst]/$port]
+  set pin [get_pins -quiet [sta_escape $inst]/$port]
   if {[llength $pin] != 1} {
     error "eco: no pin $name"
   }
   return $pin
 }
 
-# The pins over a limit or within the margin of it, read from the worst 5,000 pins of each check; a line
-# that names a pin and can't be read stops the stage. Sign-off of run F6b found place26018/X at 306.8 fF
-# (limit 300), a net that this stage's own extraction had put just under the limit before its reroute.
+# Nets within a tenth of a slew or capacitance limit are buffered too, since the reroute can push a net
+# that this extraction reads just under its limit over it at sign-off.
 set electrical_margin 0.9
 proc electrical_nets {report margin} {
   report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $report
@@ -79,8 +72,7 @@ proc electrical_nets {report margin} {
   }
   close $channel
 
-  # The report port's pads drive the board at their outside pins, which sign-off holds to the pads' tables
-  # ([[timing.macro_pin]]); those pins have no net inside the chip to buffer.
+  # report pads' outside pins drive the board and have no net inside the chip
   set nets {}
   foreach pin [lsort -unique $pins] {
     lassign [find_iterm $pin] inst term iterm
@@ -95,7 +87,8 @@ proc electrical_nets {report margin} {
   return $nets
 }
 
-# a buffer beside each net's driver takes the loads; at a pad or an SRAM it stands at the driving pin
+# The route stage's repair_design judges a net by its own wire estimate and can leave its buffer at the far
+# end, beside an SRAM pin. A buffer beside the driver takes the whole wire off the weak cell.
 proc buffer_drivers {nets round} {
   global block
   set count 0
@@ -137,18 +130,11 @@ proc buffer_drivers {nets round} {
   return [list $count $touched]
 }
 
-# Registers whose clock pin's slew at the slow corner exceeds 0.165 ns get a clock buffer of their own
-# beside them. Sign-off of run F6b found four DOUT registers of the fourth reference pair at 178.98 ps at
-# the typical corner (at most 150): their tree buffer stood 250 um away, across an SRAM. This stage's
-# extraction gave those pins 0.227 ns at the slow corner, so 150 ps typical is about 0.19 ns slow, and
-# 0.165 ns keeps a margin of about an eighth; the next pins, DOUT registers of the second pair, read
-# 0.189 ns. A register whose own paths have less than 0.3 ns is left, since the buffer adds its delay to
-# its clock.
-# The registers over the limit on one net are grouped, each group within 300 um (half the perimeter of
-# its box), and each group gets a buffer at its middle. Sign-off of run F10 found 3 of 9,685 clock pins
-# over 150 ps at typical (up to 164.29 ps, u_correlator.read_row[4]): tree nets whose buffer_16 drives a
-# few registers beside its other loads, 376 to 1,636 um apart, which one buffer for the whole net could
-# not serve, so the stage had left them.
+# far clock sinks
+# The clock-pin slew limit of 150 ps is at the typical corner, about 0.19 ns at slow, so 0.165 ns slow
+# keeps an eighth in hand. Sinks of one net over it are grouped within 300 um (half the perimeter of the
+# group's box), since a tree net can reach a few registers far from its other loads, and each group gets a
+# buffer at its middle. A register whose own paths have under 0.3 ns is left, as the buffer delays its clock.
 set clock_slew_slow 0.165
 set clock_reach 300.0
 set clock_buffers 0
@@ -261,14 +247,10 @@ proc clock_slew_misses {} {
   return $count
 }
 
-# Hold and setup endpoints in every mode at both corners, each read in a session of its own
-# (flow/cirt/eco_timing.tcl), three at a time. The route stage's repair reads func alone with both corners
-# loaded; sign-off of run F6b then found one shift-mode endpoint at -0.157 ns fast, u_fifo.storage_q into
-# u_writer.collect_q, where the scan clock reaches the window domain's registers through the test clock
-# mux 0.75 ns before the writer's. Returns two dicts: hold, pin -> {slack mode corner} of its worst mode
-# and corner, of every pin below 1 ns in any; setup, pin -> {slack mode corner} of every pin below the
-# setup margin, and q, "pin mode" -> the worst setup slack from that register's clock pin in that mode at
-# the slow corner.
+# Hold and setup endpoints in every mode at both corners, each read in a session of its own, three at a
+# time, because the main session holds func alone and shift's test clock mux brings misses of its own.
+# hold: pin -> {slack mode corner} of its worst mode and corner; setup: the same below the setup margin;
+# q: "pin mode" -> the worst setup slack from that register's clock pin in that mode at the slow corner.
 set hold_margin 0.05
 set hold_list 1.0
 set setup_margin 0.05
@@ -336,9 +318,8 @@ proc timing_lists {db spef label} {
   return [list $hold $setup $q]
 }
 
-# Delay cells before each hold endpoint's data pin, enough to lift it over the hold margin at the fast
-# corner (about 0.2 ns each fast, 0.7 slow, from the kit's tables), where the setup slack at that pin can
-# take their slow delay; an endpoint that can't is left and reported.
+# hold delay cells
+# about 0.2 ns each at fast and 0.7 ns at slow, from the kit's tables
 set hold_cell sg13g2_dlygate4sd3_1
 set hold_cell_fast 0.2
 set hold_cell_slow 0.7
@@ -401,9 +382,7 @@ proc hold_delays {hold} {
   return [list $pins $touched]
 }
 
-# The scan data and enable pins of the registers that took a later clock: on F6b's database the chains broke
-# hold at ten of their scan data pins by up to 0.062 ns, which the first trial of this stage had not read.
-# Their hold, read in func at both corners with the chains in, is mended by delay cells on the scan path.
+# A later clock breaks hold at the register's scan data and enable pins, which register_slacks does not read.
 proc scan_pin_holds {} {
   global skewed hold_margin
   set pins 0
@@ -411,7 +390,7 @@ proc scan_pin_holds {} {
   foreach pin [lsort -unique $skewed] {
     set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     foreach term {SCD SCE} {
-      set sta [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]/$term]
+      set sta [get_pins -quiet [sta_escape $name]/$term]
       if {![llength $sta]} continue
       set slack [get_property $sta slack_min]
       if {$slack eq "" || $slack >= $hold_margin} continue
@@ -425,18 +404,11 @@ proc scan_pin_holds {} {
   return [list $pins $touched]
 }
 
-# Setup endpoints that miss in func or mbist at the slow corner take a later clock where the register's
-# own paths and the hold at its data pin can give the time: a chain of buffers or delay cells on the
-# registers' clock pins, beside them. Sign-off of run F6b found 245 endpoints at up to -0.457 ns, the
-# tracker's state registers behind the rounded adder and its saturation (about 50 cells), whose launching
-# registers, behind two clock gates, are clocked about 0.35 ns after them, and the DOUT registers of the
-# third and fourth reference pairs behind their SRAMs' read paths. The paths from those registers had 0.5
-# to 5 ns to spare, but the hold at the state registers' data pins only 0.34 ns at the fast corner against
-# 0.49 ns needed at the slow one, so each chain is tried in place: the timer reads the registers' setup and
-# hold slack and the slack of the paths from them with the chain in, and a chain that breaks either is
-# taken out again. The registers of one clock net that miss share a chain.
-#
-# choices: cells, and the delay at the slow corner that each adds with a light load, from the kit's tables
+# Setup endpoints that miss in func or mbist at the slow corner take a later clock where the register's own
+# paths and the hold at its data pin can give the time: a chain of buffers or delay cells on the clock pins
+# of the missing registers of one clock net, beside them. Each chain is timed in place and taken out again
+# where it breaks hold or the paths from the register, or where it does not raise a register's setup slack,
+# as on a path bounded by a port's max delay, which ignores clock latency.
 set skew_choices {
   {sg13g2_buf_8} 0.14
   {sg13g2_buf_2 sg13g2_buf_8} 0.28
@@ -448,6 +420,7 @@ set skew_choices {
   {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_8} 0.69
   {sg13g2_dlygate4sd3_1 sg13g2_buf_8} 0.75
 }
+set skew_gain 0.01
 set skew_count 0
 set skewed {}
 set skew_new {}
@@ -512,15 +485,14 @@ proc skew_nets {} {
 }
 
 # setup and hold slack at a register's data pin, the removal slack at its reset pin and the worst setup
-# slack of the paths from it, in func at both corners with the chain in (its new nets beside the registers,
-# timed without wires). The scan data pin's hold is mended after, by delay cells on the scan path.
+# slack of the paths from it, in func at both corners (new nets are timed without wires)
 proc register_slacks {pin} {
   set sta [sta_pin $pin]
   set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
   set from [find_timing_paths -from [sta_pin $name/CLK] -path_delay max -group_path_count 1]
   set q [expr {[llength $from] ? [get_property [lindex $from 0] slack] : 1000}]
   set hold [get_property $sta slack_min]
-  set reset [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]/RESET_B]
+  set reset [get_pins -quiet [sta_escape $name]/RESET_B]
   if {[llength $reset]} {
     set removal [get_property $reset slack_min]
     if {$removal ne "" && $removal < $hold} {
@@ -530,13 +502,35 @@ proc register_slacks {pin} {
   return [list [get_property $sta slack_max] $hold $q]
 }
 
+# A port register takes no chain: its clock is held to the other port registers' (port skew), and a path
+# from a port into it is bounded by a max delay that ignores clock latency. The scan enable reaches every
+# scan flop, so SCE is not read.
+proc port_register {name} {
+  foreach term {D SCD} {
+    set pin [get_pins -quiet [sta_escape $name]/$term]
+    if {[llength $pin] && [llength [find_timing_paths -from [all_inputs] -to $pin -path_delay max]]} {
+      return 1
+    }
+  }
+  set clock [get_pins -quiet [sta_escape $name]/CLK]
+  if {[llength $clock] && [llength [find_timing_paths -from $clock -to [all_outputs] -path_delay max]]} {
+    return 1
+  }
+  return 0
+}
+
 proc setup_skew {setup q} {
-  global block skew_choices setup_margin hold_margin
+  global block skew_choices skew_gain setup_margin hold_margin
   set groups {}
   set left {}
+  set ports {}
   dict for {pin entry} $setup {
     lassign $entry slack mode corner
-    if {$corner ne "slow" || [string first / $pin] < 0} continue
+    if {$corner ne "slow"} continue
+    if {[string first / $pin] < 0} {
+      dict set ports $pin $slack
+      continue
+    }
     lassign [find_iterm $pin] inst term iterm
     if {[[$inst getMaster] isBlock]} {
       lappend left [format "%s %.3f: an SRAM pin" $pin $slack]
@@ -545,6 +539,10 @@ proc setup_skew {setup q} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       lappend left [format "%s %.3f: no clock pin" $pin $slack]
+      continue
+    }
+    if {[port_register [plain_name $inst]]} {
+      dict set ports $pin $slack
       continue
     }
     set from {}
@@ -557,64 +555,58 @@ proc setup_skew {setup q} {
       lappend left [format "%s %.3f: its register's own paths are not read in both modes" $pin $slack]
       continue
     }
-    dict lappend groups [[$clock getNet] getName] [list $pin $clock [expr {$setup_margin - $slack}]]
+    set before [lindex [register_slacks $pin] 0]
+    dict lappend groups [[$clock getNet] getName] [list $pin $clock [expr {$setup_margin - $slack}] $before]
   }
 
   set chains 0
   set cells 0
   set mended 0
+  set last [expr {[llength $skew_choices] / 2 - 1}]
   dict for {name members} $groups {
     set net [$block findNet $name]
     set index 0
-    set last_short ""
-    while {[llength $members] && $index < [llength $skew_choices] / 2} {
+    set kept ""
+    while {[llength $members] && $index <= $last} {
       set need [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
       # the first choice whose delay covers the largest need of the group, or the largest
-      while {$index < [llength $skew_choices] / 2 - 1 && [lindex $skew_choices [expr {2 * $index + 1}]] < $need} {
+      while {$index < $last && [lindex $skew_choices [expr {2 * $index + 1}]] < $need} {
         incr index
       }
       set choice [lindex $skew_choices [expr {2 * $index}]]
       set clocks [lmap member $members {lindex $member 1}]
       set made [insert_chain $net $clocks $choice]
       set broken {}
+      set flat {}
       set short 0
       foreach member $members {
-        lassign $member pin clock need_member
+        lassign $member pin clock need_member before
         lassign [register_slacks $pin] setup_now hold_now q_now
         if {$hold_now < $hold_margin || $q_now < 0.1} {
           lappend broken [list $member $setup_now $hold_now $q_now]
+        } elseif {$setup_now < $before + $skew_gain} {
+          lappend flat [list $member $setup_now]
         } elseif {$setup_now < 0} {
           incr short
         }
       }
-      if {![llength $broken] && (!$short || $index == [llength $skew_choices] / 2 - 1)} {
-        foreach member $members {
-          lappend ::skewed [lindex $member 0]
-        }
-        incr chains
-        incr cells [llength $choice]
-        incr mended [expr {[llength $members] - $short}]
-        puts "eco: clock net $name: [join $choice { and }] before [llength $members] registers, $short still short"
+      if {![llength $broken] && ![llength $flat] && (!$short || $index == $last)} {
+        set kept [list $index $members $short]
         break
       }
       remove_chain $net $clocks $made
-      if {[llength $broken] && $last_short ne ""} {
-        # a longer chain breaks a register: the last chain that broke none stays, though short
-        set choice [lindex $skew_choices [expr {2 * $last_short}]]
-        set made [insert_chain $net $clocks $choice]
-        set short 0
-        foreach member $members {
-          if {[lindex [register_slacks [lindex $member 0]] 0] < 0} {
-            incr short
-          }
+      if {[llength $flat]} {
+        # a register whose slack the chain does not raise leaves the group
+        foreach entry $flat {
+          lassign $entry member setup_now
+          set position [lsearch -exact $members $member]
+          set members [lreplace $members $position $position]
+          lappend left [format "%s: a later clock does not raise its setup slack (%.3f with %s, %.3f without)" \
+            [lindex $member 0] $setup_now [join $choice { and }] [lindex $member 3]]
         }
-        foreach member $members {
-          lappend ::skewed [lindex $member 0]
-        }
-        incr chains
-        incr cells [llength $choice]
-        incr mended [expr {[llength $members] - $short}]
-        puts "eco: clock net $name: [join $choice { and }] before [llength $members] registers, $short still short; a longer chain breaks hold"
+        set kept ""
+        set index 0
+      } elseif {[llength $broken] && $kept ne ""} {
         break
       } elseif {[llength $broken]} {
         # the registers that the chain broke leave the group, which tries the same choice again
@@ -626,28 +618,134 @@ proc setup_skew {setup q} {
             [lindex $member 0] [join $choice { and }] $setup_now $hold_now $q_now]
         }
       } else {
-        set last_short $index
+        # short but raised: a longer chain is tried, and this one stays if that breaks a register
+        set kept [list $index $members $short]
         incr index
       }
     }
+    if {$kept eq ""} continue
+    lassign $kept index members short
+    set choice [lindex $skew_choices [expr {2 * $index}]]
+    if {![llength $::skew_new] || [lindex $::skew_new end 0] ne $net} {
+      insert_chain $net [lmap member $members {lindex $member 1}] $choice
+    }
+    foreach member $members {
+      lappend ::skewed [lindex $member 0]
+    }
+    incr chains
+    incr cells [llength $choice]
+    incr mended [expr {[llength $members] - $short}]
+    puts "eco: clock net $name: [join $choice { and }] before [llength $members] registers, $short still short"
   }
   foreach line $left {
     puts "eco: setup at $line; left as it is"
   }
-  return [list $cells $chains $mended [llength $left]]
+  return [list $cells $chains $mended [llength $left] $ports]
+}
+
+# Setup misses at port registers are mended on their data path: each buffer or inverter on the worst path takes
+# the size that gives the endpoint the most setup slack, where the hold at the endpoint keeps its margin.
+set size_ladder {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
+set resized {}
+
+proc larger_sizes {master} {
+  global size_ladder
+  set position [lsearch -exact $size_ladder $master]
+  if {$position < 0} {
+    return {}
+  }
+  set family [lindex [split $master _] 1]
+  set larger {}
+  foreach cell [lrange $size_ladder [expr {$position + 1}] end] {
+    if {[lindex [split $cell _] 1] eq $family} {
+      lappend larger $cell
+    }
+  }
+  return $larger
+}
+
+proc endpoint_slacks {pin} {
+  set sta [sta_pin $pin]
+  return [list [get_property $sta slack_max] [get_property $sta slack_min]]
+}
+
+proc port_path_repair {ports} {
+  global hold_margin
+  set paths 0
+  set cells 0
+  set left 0
+  set touched {}
+  dict for {pin slack} $ports {
+    if {$slack >= 0} continue
+    # the report port's paths carry its generated clock as data, where resizing has crashed the timer
+    if {[string first / $pin] < 0} {
+      puts [format "eco: setup at output %s %.3f ns; left as it is" $pin $slack]
+      incr left
+      continue
+    }
+    set path [lindex [find_timing_paths -to [sta_pin $pin] -path_delay max] 0]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[string first / $name] < 0} continue
+      lassign [find_iterm $name] inst term iterm
+      if {[$iterm isOutputSignal] && [llength [larger_sizes [[$inst getMaster] getName]]]} {
+        lappend drivers $inst
+      }
+    }
+    lassign [endpoint_slacks $pin] start_setup start_hold
+    set best_setup $start_setup
+    set changed 0
+    foreach inst $drivers {
+      set original [[$inst getMaster] getName]
+      set best $original
+      foreach cell [larger_sizes $original] {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        lassign [endpoint_slacks $pin] setup_now hold_now
+        if {$setup_now > $best_setup + 0.001 && $hold_now >= $hold_margin} {
+          set best $cell
+          set best_setup $setup_now
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        incr changed
+        dict set ::resized [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+        puts [format "eco: port-bounded path to %s: %s from %s to %s" $pin [$inst getName] $original $best]
+      }
+    }
+    incr paths
+    incr cells $changed
+    if {$best_setup < 0} {
+      incr left
+    }
+    puts [format "eco: port-bounded setup at %s: %.3f ns before, %.3f after %d resized cells%s" \
+      $pin $start_setup $best_setup $changed [expr {$best_setup < 0 ? "; still short" : ""}]]
+  }
+  return [list $paths $cells $left $touched]
 }
 
 # Only the new cells move in legalisation; the nets on any cell that moves lose their wires and are routed
 # again with the touched nets, then the diode rounds of the route stage.
 proc reroute {touched} {
   global block build filler_cells
-  # every cell but the stage's own (named eco*) is locked while they are legalised, so that only they move
-  # and the nets of their neighbours keep their wires
+  # every cell but the stage's own (named eco*) and the resized ones is locked while they are legalised, so
+  # that only they move and the nets of their neighbours keep their wires
   set before {}
   set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco* [$inst getName]]
+        && ![dict exists $::resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -681,8 +779,7 @@ proc reroute {touched} {
   global_connect
   check_placement
   detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  # up to five diode rounds: on F6b's database three left one net (a buffer SRAM data net on Metal3,
-  # ratio 731) that sign-off's antenna check found
+  # three diode rounds have left a net over the ratio, so up to five
   for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas -report_file $build/reports/5_eco_antenna.txt]
     puts "eco antenna round $round: $violations nets"
@@ -726,22 +823,20 @@ set electrical [electrical_nets $build/reports/5_eco_before.txt $electrical_marg
 remove_fillers
 global_route -start_incremental
 lassign [far_clock_sinks] clock_count touched
-lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left
+lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left ports
+lassign [port_path_repair $ports] port_paths port_cells port_left port_touched
 lassign [buffer_drivers $electrical 1] driver_count driver_touched
 lassign [hold_delays $hold] hold_pins hold_touched
 lassign [scan_pin_holds] scan_pins scan_touched
-set touched [dict merge $touched $driver_touched $hold_touched $scan_touched [skew_nets]]
-lappend summary "round 1: $driver_count driver buffers on [dict size $electrical] nets at or over [expr {round($electrical_margin * 100)}]% of a slew or capacitance limit; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints below $setup_margin ns, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins of registers with a chain"
+set touched [dict merge $touched $driver_touched $hold_touched $scan_touched $port_touched [skew_nets]]
+lappend summary "round 1: $driver_count driver buffers on [dict size $electrical] nets at or over [expr {round($electrical_margin * 100)}]% of a slew or capacitance limit; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints below $setup_margin ns, $skew_left left; $port_cells cells resized on $port_paths port-bounded paths below 0 ns, $port_left still short; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins of registers with a chain"
 set antenna_round1 [reroute $touched]
 lappend summary "round 1 reroute: $antenna_round1 nets over the antenna ratio after the diode rounds"
 extract_as 5_eco_round1
 lassign [electrical_misses] slew_round1 capacitance_round1
 set clock_round1 [clock_slew_misses]
 
-# A second round on the new extraction, where a net inside the chip still misses a slew or capacitance
-# limit, or an endpoint misses setup or hold in any mode at either corner. On F6b's database the first round
-# left 3 setup endpoints (down to -0.118 ns, at a reference SRAM's data pins) and 12 hold endpoints (down to
-# -0.127 ns, at a buffer SRAM's data pin and the scan data pins of registers with a chain).
+# second round, where the new extraction still finds a miss
 lassign [timing_lists $build/5_eco_round1.odb $build/5_eco_round1_output round1] hold setup q
 set misses [dict size [electrical_nets $build/reports/5_eco_round1_misses.txt 1.0]]
 lappend summary "round 1 extracted: $slew_round1 slew and $capacitance_round1 capacitance misses, $misses nets inside the chip; $clock_round1 clock pins over $clock_slew_slow ns of slew; [below $setup 0] setup and [below $hold 0] hold endpoints below 0 ns"
@@ -757,8 +852,13 @@ if {$misses || $clock_round1 || [below $setup 0] || [below $hold 0]} {
   set skew_chains 0
   set skew_mended 0
   set skew_left 0
+  set port_paths 0
+  set port_cells 0
+  set port_left 0
+  set port_touched {}
   if {[below $setup 0]} {
-    lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left
+    lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left ports
+    lassign [port_path_repair $ports] port_paths port_cells port_left port_touched
   }
   set driver_count 0
   set electrical {}
@@ -769,15 +869,15 @@ if {$misses || $clock_round1 || [below $setup 0] || [below $hold 0]} {
   }
   lassign [hold_delays $hold] hold_pins hold_touched
   lassign [scan_pin_holds] scan_pins scan_touched
-  set touched [dict merge $touched $hold_touched $scan_touched [skew_nets]]
-  lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
+  set touched [dict merge $touched $hold_touched $scan_touched $port_touched [skew_nets]]
+  lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; $port_cells cells resized on $port_paths port-bounded paths, $port_left still short; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
   set antenna_round2 [reroute $touched]
   lappend summary "round 2 reroute: $antenna_round2 nets over the antenna ratio after the diode rounds"
 } else {
   lappend summary "round 2: not needed"
 }
 
-# the figures after, on a fresh extraction of the patched database, hold in every mode at both corners too
+# figures after, on a fresh extraction
 save_stage 5_eco
 set ::env(EXTRACT_DB) $build/5_eco.odb
 set ::env(EXTRACT_SPEF) $build/5_eco_output

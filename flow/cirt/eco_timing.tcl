@@ -1,16 +1,7 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 
-# Timing of one mode at one corner for the ECO stage (flow/cirt/eco.tcl), in a session of its own as
-# sign-off reads it: one corner loaded, that corner's extracted parasitics, the mode's committed SDC, every
-# clock propagated, on-chip variation. With both corners in one session a divided clock takes the slow
-# corner's latency at the fast one too, and the ECO would mend misses that sign-off does not see.
-#
-# ECO_DB: the database; ECO_SPEF: its SPEF path without corner and suffix; ECO_MODE, ECO_CORNER; ECO_OUT:
-# the path of the two lists, without suffix:
-#   ECO_OUT.hold   every endpoint whose hold slack is below ECO_HOLD_LIST ns, "pin slack_ns", then "complete"
-#   ECO_OUT.setup  every endpoint whose setup slack is below ECO_SETUP_MARGIN ns, "pin slack_ns q_slack_ns",
-#                  where q_slack_ns is the worst setup slack of the paths from the endpoint register's clock
-#                  pin (NA where the endpoint is no register's data pin), then "complete"
+# One mode at one corner, as sign-off reads it. With both corners in one session a divided clock takes the
+# slow corner's latency at the fast one too, and the ECO would mend misses that sign-off does not see.
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 read_kit $corner

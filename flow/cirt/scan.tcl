@@ -102,19 +102,56 @@ proc stitch_scan_chains_by_leaf {} {
 # The ordered flops are cut into equal chains, chain i from scan_in[i] (the pad of win_data[i]) to
 # scan_tail[i]. The tail is a scan flop too and takes the chain on its scan input, so that its D keeps
 # scan_in[i] as the RTL has it and the functional netlist stays equal.
+# The head's scan data path is bounded by the pad's input budget, which leaves no time for a wire across
+# the core, so each chain starts at the core flop nearest its scan-in pad and goes on from the end of its
+# segment nearer that flop. The one long hop stands in the shift path, which has 40 ns.
 proc cut_chains {flops} {
   global scan_chains
+  set block [ord::get_db_block]
   set tails [scan_tails]
-  set flops [group_by_domain $flops]
   if {[dict size $tails] != $scan_chains} {
     error "[dict size $tails] scan_tail flops, not $scan_chains"
   }
+  set heads {}
+  set taken {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [pad_core_point [$block findInst [pad_of "win_data\[$chain\]"]]] px py
+    set near [lsort -real -index 0 [lmap entry $flops {
+      list [pad_distance [lindex $entry 2] $px $py] [lindex $entry 2]
+    }]]
+    set head ""
+    foreach entry $near {
+      lassign $entry distance inst
+      if {[dict exists $taken [$inst getName]] || ![core_flop $inst]} continue
+      set head $inst
+      break
+    }
+    if {$head eq ""} {
+      error "no core flop left for the head of chain $chain"
+    }
+    dict set taken [$head getName] 1
+    dict set heads $chain [list $head $distance]
+  }
+  set rest {}
+  foreach entry $flops {
+    if {![dict exists $taken [[lindex $entry 2] getName]]} {
+      lappend rest $entry
+    }
+  }
+  set flops [group_by_domain $rest]
+
   set total [llength $flops]
   set start 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $scan_chains}]
+    lassign [dict get $heads $chain] head head_distance
+    lassign [$head getLocation] hx hy
+    set segment [lrange $flops $start [expr {$end - 1}]]
+    if {[pad_distance [lindex $segment end 2] $hx $hy] < [pad_distance [lindex $segment 0 2] $hx $hy]} {
+      set segment [lreverse $segment]
+    }
+    set members [end_in_domain [concat [list [list 0 0 $head]] $segment]]
     set previous [pad_net "win_data\[$chain\]"]
-    set members [end_in_domain [lrange $flops $start [expr {$end - 1}]]]
     foreach entry $members {
       set inst [lindex $entry 2]
       set input [pin_of $inst SCD]
@@ -125,9 +162,23 @@ proc cut_chains {flops} {
     set tail_input [pin_of [dict get $tails $chain] SCD]
     $tail_input disconnect
     $tail_input connect $previous
-    puts "scan: chain $chain holds [expr {$end - $start}] flops"
+    puts [format "scan: chain %d holds %d flops, its head %.0f um from its scan-in pad and %.0f um from the next" \
+      $chain [llength $members] $head_distance [pad_distance [lindex $members 1 2] $hx $hy]]
     set start $end
   }
+}
+
+# a flop that the core clock alone clocks
+proc core_flop {inst} {
+  global scan_tail_clock
+  set clocks [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] {get_name $clock}]
+  return [expr {$clocks eq [list $scan_tail_clock]}]
+}
+
+# Manhattan distance in um from a flop to a point
+proc pad_distance {inst x y} {
+  lassign [$inst getLocation] fx fy
+  return [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}]
 }
 
 # In the functional mode a shift path between two asynchronous domains other than the core clock would
