@@ -172,7 +172,8 @@ check-floorplan: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/cirt.toml --early $(BUILD)/3_place.odb --out build/signoff-early
 
-# feed points for signoff/cirt.toml's [power] table, to be copied there whenever the outline moves
+# feed points for signoff/cirt.toml's [power] table, where the pad straps land on the ring, to be copied
+# there whenever the outline or the straps move
 power-sources: $(BUILD)/2_floorplan.odb
 	@$(OPENROAD) scripts/power_sources.tcl 2> /dev/null | grep '^sources'
 

@@ -4,33 +4,39 @@ read_kit
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/2_floorplan.odb"}]
 set block [ord::get_db_block]
 
-# the ring segment nearest the pad on the core side, at the pad's centre
+# where the pad's strap lands on its own ring: the ring's centre line at the middle of the strap
 proc feed_point {net name side} {
   set block [ord::get_db_block]
   set pad [[$block findInst $name] getBBox]
-  set cx [expr {([$pad xMin] + [$pad xMax]) / 2}]
-  set cy [expr {([$pad yMin] + [$pad yMax]) / 2}]
-  set best {}
+  set straps {}
+  set rings {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      switch $side {
-        w { set ok [expr {[$box yMin] <= $cy && $cy <= [$box yMax] && [$box xMin] >= [$pad xMax]}]; set gap [expr {[$box xMin] - [$pad xMax]}]; set point [list [expr {([$box xMin] + [$box xMax]) / 2}] $cy] }
-        e { set ok [expr {[$box yMin] <= $cy && $cy <= [$box yMax] && [$box xMax] <= [$pad xMin]}]; set gap [expr {[$pad xMin] - [$box xMax]}]; set point [list [expr {([$box xMin] + [$box xMax]) / 2}] $cy] }
-        s { set ok [expr {[$box xMin] <= $cx && $cx <= [$box xMax] && [$box yMin] >= [$pad yMax]}]; set gap [expr {[$box yMin] - [$pad yMax]}]; set point [list $cx [expr {([$box yMin] + [$box yMax]) / 2}]] }
-        n { set ok [expr {[$box xMin] <= $cx && $cx <= [$box xMax] && [$box yMax] <= [$pad yMin]}]; set gap [expr {[$pad yMin] - [$box yMax]}]; set point [list $cx [expr {([$box yMin] + [$box yMax]) / 2}]] }
-      }
-      if {!$ok} continue
-      if {![llength $best] || $gap < [lindex $best 0]} {
-        set best [list $gap [[$box getTechLayer] getName] {*}$point]
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} continue
+      if {[$box getWireShapeType] eq "RING"} {
+        lappend rings $box
+      } elseif {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin] && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
+        lappend straps $box
       }
     }
   }
-  if {![llength $best]} {
-    error "no $net ring beside $name"
+  if {[llength $straps] != 1} {
+    error "[llength $straps] $net straps reach $name"
   }
-  lassign $best gap layer x y
-  return [format {["%s", %.2f, %.2f]} $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set strap [lindex $straps 0]
+  set across [expr {$side in {w e}}]
+  foreach ring $rings {
+    if {$across && [$ring getDY] > [$ring getDX] && [$ring xMin] >= [$strap xMin] && [$ring xMax] <= [$strap xMax]} {
+      set point [list [expr {([$ring xMin] + [$ring xMax]) / 2}] [expr {([$strap yMin] + [$strap yMax]) / 2}]]
+    } elseif {!$across && [$ring getDX] > [$ring getDY] && [$ring yMin] >= [$strap yMin] && [$ring yMax] <= [$strap yMax]} {
+      set point [list [expr {([$strap xMin] + [$strap xMax]) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}]]
+    } else {
+      continue
+    }
+    lassign $point x y
+    return [format {["%s", %.2f, %.2f]} [[$ring getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  error "the strap of $name reaches no $net ring"
 }
 
 foreach {net kind} {VDD vdd VSS vss} {
