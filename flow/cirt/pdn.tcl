@@ -13,11 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core: Metal1 follow-pins, TopMetal1 vertical and TopMetal2 horizontal straps, and a TopMetal1 and
 # TopMetal2 ring that the pads feed. Metal1 and Metal5 both run horizontally, and Metal5 straps over the
 # rows blocked the via stacks from Metal1 to TopMetal1 (PDN-0179), so Metal5 stands over the macros only.
-# The ring is not joined to the pads here: -connect_to_pads put its stubs beside the signal pads and the
-# other net's stub at each supply pad, so no VDD wire reached a VDD pad. The pad straps below do that.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
-  -core_offsets {6.0 6.0}
+  -core_offsets {6.0 6.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 30.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 30.0 -extend_to_core_ring
@@ -119,7 +117,41 @@ proc strap_span {layer across depth low high skip} {
   return $best
 }
 
+# -connect_to_pads joins the ring to the pad ring's supply bus through stubs beside the pads on west and
+# east. Across a core supply pad those stubs are the other net's or crowd its strap, so they are removed
+# with their TopVia2 arrays there and kept beside every other pad.
 set block [ord::get_db_block]
+foreach kind {vdd vss} {
+  foreach side {w e n s} {
+    foreach name [supply_pads $kind $side] {
+      set pad [[$block findInst $name] getBBox]
+      foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+          set stubs {}
+          foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+            if {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin] && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
+              lappend stubs $box
+            }
+          }
+          foreach stub $stubs {
+            set layer [[$stub getTechLayer] getName]
+            foreach box [$swire getWires] {
+              if {![$box isVia] || [$box xMin] < [$stub xMin] || [$box xMax] > [$stub xMax]
+                  || [$box yMin] < [$stub yMin] || [$box yMax] > [$stub yMax]} continue
+              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+              if {$layer in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+                odb::dbSBox_destroy $box
+              }
+            }
+            odb::dbSBox_destroy $stub
+          }
+        }
+      }
+    }
+  }
+}
+
 foreach {net kind} {VDD vdd VSS vss} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   foreach side {w e n s} {
