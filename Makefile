@@ -14,6 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
 .PHONY: all synth floorplan place cts hold route eco finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
+.PHONY: current-density current-density-cases
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -199,9 +200,31 @@ checks: $(BUILD)/6_final.odb
 	bash checks/power/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
+# current density of the supply grid at 1.25 times full load, on the per-segment currents of sign-off's ir
+# item (full load, amperes) and the final DEF's supply wires and vias
+IR_CURRENTS ?= build/signoff/ir
+current-density:
+	python3 scripts/current_density.py $(BUILD)/6_final.def $(IR_CURRENTS) $(KIT)/lef/sg13g2_tech.lef --scale 1.25
+
+# the same check on its cases: it passes the one within the limits and fails each other on its own fault
+DENSITY_CASES := tests/cases/current_density
+current-density-cases:
+	@mkdir -p build
+	python3 scripts/current_density.py $(DENSITY_CASES)/grid.def $(DENSITY_CASES)/within $(DENSITY_CASES)/tech.lef | \
+	  grep -q '^CURRENT DENSITY PASS'
+	@for case in 'grid.def over over 64.000 mA' 'grid.def unparsed line 3: unparsed' 'grid.def no_vss missing' \
+	    'no_specialnets.def within no SPECIALNETS'; do \
+	  set -- $$case; definition=$$1; folder=$$2; shift 2; \
+	  if python3 scripts/current_density.py $(DENSITY_CASES)/$$definition $(DENSITY_CASES)/$$folder $(DENSITY_CASES)/tech.lef \
+	      > build/current_density_case.log; then echo "current density: $$definition $$folder passed"; exit 1; fi; \
+	  grep -q "^FAIL.*$$*" build/current_density_case.log || { cat build/current_density_case.log; exit 1; }; \
+	  echo "current density: $$definition $$folder fails as it must: $$(grep -m1 '^FAIL' build/current_density_case.log)"; \
+	done
+
 # the sign-off command on the finished level, then the project's own checks
 signoff: $(BUILD)/6_final.gds
 	status=0; signoff run signoff/cirt.toml -D flow=$(BUILD) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
+	$(MAKE) current-density || status=1; \
 	$(MAKE) checks || status=1; exit $$status
 
 clean:
