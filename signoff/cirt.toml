@@ -124,5 +124,5 @@ reason = "scan flops, their chains and the clock gates' test enables are added b
 # again whenever the outline or the straps move)
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 337.88, 385.00], ["TopMetal1", 337.88, 2680.69], ["TopMetal1", 2857.48, 402.19], ["TopMetal1", 2857.48, 2781.69], ["TopMetal2", 499.00, 2860.00], ["TopMetal2", 1158.00, 337.88]]
-sources.VSS = [["TopMetal1", 351.88, 497.88], ["TopMetal1", 351.88, 2807.88], ["TopMetal1", 2843.48, 557.88], ["TopMetal1", 2843.48, 2627.88], ["TopMetal2", 2687.88, 2846.00], ["TopMetal2", 2027.88, 351.88]]
+sources.VDD = [["TopMetal1", 337.88, 385.00], ["TopMetal1", 337.88, 2680.69], ["TopMetal1", 2857.48, 418.00], ["TopMetal1", 2857.48, 2764.00], ["TopMetal2", 499.00, 2860.00], ["TopMetal2", 1158.00, 337.88]]
+sources.VSS = [["TopMetal1", 351.88, 497.88], ["TopMetal1", 351.88, 2807.88], ["TopMetal1", 2843.48, 556.00], ["TopMetal1", 2843.48, 2637.69], ["TopMetal2", 2687.88, 2846.00], ["TopMetal2", 2027.88, 351.88]]
