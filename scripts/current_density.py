@@ -278,7 +278,12 @@ def judge(def_path, folder, lef, scale, nets):
             width = width or min(wire[3] - wire[1], wire[4] - wire[2])
             allowed = limits[layer] * width / units
             outside = wire[1] < outer[0] or wire[2] < outer[1] or wire[3] > outer[2] or wire[4] > outer[3]
-            group = "ring" if wire[5] == "RING" else "pad straps" if outside else f"{layer} {wire[5].lower()}s"
+            if wire[5] == "RING":
+                group = "ring"
+            elif outside:
+                group = "straps and stubs outside the ring"
+            else:
+                group = f"{layer} {wire[5].lower()}s"
             box = f"{layer} ({wire[1] / units:g}, {wire[2] / units:g}) to ({wire[3] / units:g}, {wire[4] / units:g}), {width / units:g} um wide"
             worst.setdefault(group, []).append((milliamperes / allowed, milliamperes, allowed, box))
         for via_box, milliamperes in through.items():
