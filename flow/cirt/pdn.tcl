@@ -31,13 +31,50 @@ add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
 pdngen
 
+# -connect_to_pads joins the ring to the pad ring's supply bus through stubs beside the pads on west and
+# east. Across a core supply pad those stubs are the other net's or crowd its strap, so they are removed
+# with their TopVia2 arrays there and kept beside every other pad.
+set block [ord::get_db_block]
+foreach kind {vdd vss} {
+  foreach side {w e n s} {
+    foreach name [supply_pads $kind $side] {
+      set pad [[$block findInst $name] getBBox]
+      foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+          set stubs {}
+          foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+            if {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin]
+                && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
+              lappend stubs $box
+            }
+          }
+          foreach stub $stubs {
+            set layer [[$stub getTechLayer] getName]
+            foreach box [$swire getWires] {
+              if {![$box isVia] || [$box xMin] < [$stub xMin] || [$box xMax] > [$stub xMax]
+                  || [$box yMin] < [$stub yMin] || [$box yMax] > [$stub yMax]} continue
+              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+              if {$layer in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+                odb::dbSBox_destroy $box
+              }
+            }
+            odb::dbSBox_destroy $stub
+          }
+        }
+      }
+    }
+  }
+}
+
 # pad straps: one from each core supply pad's core-side pin to its own ring, VDD the outer ring and VSS the
 # inner one. A strap runs on TopMetal2 where that layer crosses the other ring (west and east) or reaches
 # its own ring (VDD on north and south), and on TopMetal1 under the VDD ring to the VSS ring on north and
 # south. Each is sized for a third of the rail at 1.25 times full load (65 mA), twice an even share, against
-# the Process Specification's DC limits (TopMetal1 15 mA/um, TopMetal2 16 mA/um, TopVia2 10 mA a cut).
-# Drop, not current density, sets the drawn width: as wide as the pin allows up to 28 um, under the 30 um
-# of metal without slits (Layout Rules, Slt.c), and 2 um clear of the grid's other straps (TM2.b).
+# the DC limits of the SG13G2 Process Specification, section 2.15 (TopMetal1 15 mA/um, TopMetal2 16 mA/um,
+# TopVia2 10 mA a cut). Drop, not current density, sets the drawn width: as wide as the pin allows up to
+# 28 um, under the 30 um of metal without slits (SG13G2 Layout Rules, section 7.3, Slt.c), and 2 um clear of
+# every other supply wire on its layer (TM2.b), so that its via arrays never meet the grid's.
 set strap_current 21.7
 set strap_limit {TopMetal1 15.0 TopMetal2 16.0 TopVia2 10.0}
 set strap_width_max 28.0
@@ -115,41 +152,6 @@ proc strap_span {layer across depth low high skip} {
     set start [expr {max($start, $to)}]
   }
   return $best
-}
-
-# -connect_to_pads joins the ring to the pad ring's supply bus through stubs beside the pads on west and
-# east. Across a core supply pad those stubs are the other net's or crowd its strap, so they are removed
-# with their TopVia2 arrays there and kept beside every other pad.
-set block [ord::get_db_block]
-foreach kind {vdd vss} {
-  foreach side {w e n s} {
-    foreach name [supply_pads $kind $side] {
-      set pad [[$block findInst $name] getBBox]
-      foreach net {VDD VSS} {
-        foreach swire [[$block findNet $net] getSWires] {
-          set stubs {}
-          foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
-            if {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin] && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
-              lappend stubs $box
-            }
-          }
-          foreach stub $stubs {
-            set layer [[$stub getTechLayer] getName]
-            foreach box [$swire getWires] {
-              if {![$box isVia] || [$box xMin] < [$stub xMin] || [$box xMax] > [$stub xMax]
-                  || [$box yMin] < [$stub yMin] || [$box yMax] > [$stub yMax]} continue
-              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-              if {$layer in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
-                odb::dbSBox_destroy $box
-              }
-            }
-            odb::dbSBox_destroy $stub
-          }
-        }
-      }
-    }
-  }
 }
 
 foreach {net kind} {VDD vdd VSS vss} {
