@@ -110,7 +110,7 @@ def read_supplies(text, nets, kinds, vias):
             continue
         found.add(name)
         wires[name], placed[name] = [], []
-        for part in re.split(r"\+ ROUTED |\bNEW ", statement)[1:]:
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER) |\bNEW ", statement)[1:]:
             words = part.replace("(", " ( ").replace(")", " ) ").split()
             layer, width = words[0], words[1]
             if kinds.get(layer) != "ROUTING" or not width.isdigit():
