@@ -274,6 +274,17 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 121,418
      - 1.769
      - clock_and_hold_cells.rst (run F12)
+   * - S2
+     - e3963fe (c9d7d94's flow with the pad straps), make place, 4 threads
+     - placement; static IR and current density on it with estimated cell power
+     - -0.002
+     - -0.002
+     - -1.443 (ideal clocks)
+     - not routed
+     - not routed; window DRC around the supply pads adds no marker
+     - 112,588
+     - 1.561
+     - supply_straps.rst
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
 (runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of the database of record),
@@ -282,6 +293,7 @@ signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.
 F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
 (sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
 stages, where the clk_core spread and the hold cells come from, trials C1 to C3 on its placement, and run F12, the
-first whole run of main's flow with C3).
+first whole run of main's flow with C3), supply_straps.rst (straps from the core supply pads to the ring, their
+widths, feed points, IR and pad currents before and after, and the current-density check, run S2).
 
 runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F11, at a09a18a) and committed as written.
