@@ -143,9 +143,16 @@ run again.
 All three place the same 112,588 cells at 51.7% with setup WNS -0.002 ns, since the straps lie outside the core.
 S2's floorplan and scan check passes (13 of 13, grid included: VDD and VSS in one piece each).
 
-Sign-off's ir item was not run.
+Sign-off's ir item needs the routed database.
 It takes the cell power of its power item, which runs the workload on the final netlist with parasitics extracted
-from the routed database, and a placed database has no routing, so the item needs the final database.
+from the database, and on S2's placed database it stopped there after 221 s:
+
+.. code-block:: text
+
+   $ signoff run signoff/cirt.toml --only ir -D odb=build/flow/3_place.odb -j 4 --out ...
+   ERROR ir           0 of 1 items passed, 221 s
+           error run: extraction found no routed net; see .../parasitics/slow_1p08V_125C.log
+
 The drops below therefore come from the project's own solve (``checks/power/ir.tcl``, which reproduced sign-off's
 voltage files exactly given the same cell power), run in an OpenROAD session of its own for each rail and feed on
 each placed database, with ``-enable_em`` added to its ``analyze_power_grid`` so that it also wrote the
