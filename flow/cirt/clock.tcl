@@ -16,9 +16,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree: Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks
+# Clock tree: Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks. The builder
+# chose buf_16 at every level, a fifth of the standard-cell area outside the flops and most of the clock's
+# load: a leaf of eight sinks within 60 um takes a buf_4, the levels above a buf_8, and no dummy loads
+# are added, since the flow balances the gated branches itself.
 set_wire_rc -clock -layer Metal5
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -balance_levels
 set_propagated_clock [all_clocks]

@@ -39,6 +39,45 @@ global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 stitch_scan_chains
 global_connect
 
+# Tie cells shared: the pins of one kind of tie in each 40 um square take one cell for every eight of them
+# (Liberty's fanout limit), in place of a cell each. Nearly every tie holds the reset pin of a flop without
+# reset high, about one tie cell for each register.
+set tie_square [ord::microns_to_dbu 40.0]
+set ties_before 0
+set ties_after 0
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie tie_master tie_port
+  set squares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / $tie_square}] [expr {$y / $tie_square}]" [list $x $inst]
+    incr ties_before
+  }
+  dict for {square members} $squares {
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set group [lrange $members $first [expr {$first + 7}]]
+      set keep [lindex $group 0 1]
+      set net [[$keep findITerm $tie_port] getNet]
+      foreach entry [lrange $group 1 end] {
+        set inst [lindex $entry 1]
+        set old [[$inst findITerm $tie_port] getNet]
+        foreach iterm [$old getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+      }
+      incr ties_after
+    }
+  }
+}
+puts "tie cells shared: $ties_before before, $ties_after after"
+
 # timing driven from the first run, on the functional constraints
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 place_dout_registers $dout_register_pattern
