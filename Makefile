@@ -169,6 +169,12 @@ check-views:
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# standard-cell area by class on one stage's database, the placed one unless AREA_STAGE names another
+AREA_STAGE ?= 3_place
+.PHONY: area
+area:
+	CHECK_DB=$(BUILD)/$(AREA_STAGE).odb $(OPENROAD) scripts/area_by_class.tcl
+
 # constraints and taps before routing
 early: $(BUILD)/3_place.odb
 	signoff run signoff/cirt.toml --early $(BUILD)/3_place.odb --out build/signoff-early
