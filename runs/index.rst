@@ -294,6 +294,8 @@ F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST wi
 (sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
 stages, where the clk_core spread and the hold cells come from, trials C1 to C3 on its placement, and run F12, the
 first whole run of main's flow with C3), supply_straps.rst (straps from the core supply pads to the ring, their
-widths, feed points, IR and pad currents before and after, and the current-density check, run S2).
+widths, feed points, IR and pad currents before and after, and the current-density check, run S2),
+area_by_class.rst (standard-cell area by class on run A0, main's flow of c9d7d94 to global route, and trials A1 to
+A4 on what could take the area above 53% out).
 
 runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F11, at a09a18a) and committed as written.
