@@ -111,9 +111,12 @@ the north side and y = 105 um on the south side.
    2    ``u_pad_vss_s0``            VSS                 sg13g2_IOPadVss        2,036
    ===  ==========================  ==================  =====================  ======
 
-The core supply pads connect to the nets VDD and VSS and the pad supply pads to IOVDD and IOVSS. The static IR
-drop analysis feeds the core grid at all six VDD and all six VSS pads (``[power]`` in ``signoff/cirt.toml``), so
-every core supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
+The core supply pads connect to the nets VDD and VSS and the pad supply pads to IOVDD and IOVSS. Since release
+1.1 each core supply pad is joined to its own rail of the core ring by a strap from its core-side pin: VDD to the
+outer ring, VSS to the inner one, on TopMetal2 across west and east and on TopMetal1 or TopMetal2 on north and
+south, up to 28 um wide (runs/supply_straps.rst gives each strap and its via arrays). The static IR drop analysis
+feeds the core grid where those straps land on the ring (``[power]`` in ``signoff/cirt.toml``), so every core
+supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
 a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
 Full-load power is 71.25 mW at the typical corner (checks/power) and 73.46 mW by sign-off's power item, with

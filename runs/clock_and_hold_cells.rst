@@ -375,8 +375,11 @@ longest, kept the longest though the endpoint stayed short, and did so again in 
 and put it 1.43 ns above the port registers' mean in shift, where it is a port register. The stage's own report
 printed the miss as left (``after: setup endpoints below 0 ns in any mode or corner: 1``, -0.3365 ns).
 
-Fixes for the next run, each at its cause (none is in main's flow yet): start each chain at the end of its
-segment nearer its scan-in pad; in the ECO stage, keep a skew chain only where it raises the endpoint's slack,
-keep chains off port registers, and repair a port-bounded setup miss on its data path (driver sizes and
-buffers). The ECO-stage fixes act on F12's routed database alone, so that F12's ECO stage, finish and sign-off
-can be run again without a new placement.
+Fixes for the next run, each at its cause: start each chain near its scan-in pad; in the ECO stage, keep a skew
+chain only where it raises the endpoint's slack, keep chains off port registers, and repair a port-bounded setup
+miss on its data path. They are in main's flow since b4ea93b. The end of the segment nearer the pad was not
+enough: on the placed database of A0 (F12's flow repeated, runs/area_by_class.rst) the nearer ends stood 352 to
+2,087 um from their pads, so each chain starts at the core flop nearest its pad and goes on from the nearer end of
+its segment, which leaves one long hop (up to 2 mm) in the shift path. After F13's tree stage the heads stand 90 to
+185 um from their pads. F12's build folder did not survive on this machine, so its ECO stage, finish and
+sign-off were not run again with the fixed stage; the fixes are judged on run F13 (runs/release_1_1.rst).

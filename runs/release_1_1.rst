@@ -1,0 +1,66 @@
+=============================
+Release 1.1: flow and run F13
+=============================
+
+Release 1.1 keeps the RTL frozen at a102f4c and the die of release 1.0, and changes the flow in five places.
+Run F13 is its whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Where
+   * - Each scan chain starts at the core flop nearest its scan-in pad and goes on from the end of its segment
+       nearer that flop
+     - the head's scan data path is bounded by the pad's input budget (set_max_delay 8.68 ns with an input delay
+       of 5.9 ns), and F12's head of chain 7 stood 2.4 mm from win_data[7] and missed it by 0.336 ns
+     - flow/cirt/scan.tcl, ``cut_chains``
+   * - The ECO stage keeps a clock skew chain only where it raises the register's setup slack by at least
+       0.01 ns, puts none on a port register, and sizes up the buffers and inverters on the path of a setup miss
+       at a port register
+     - F12's ECO stage put 1.56 ns of chain on the clock of that head, which the port's max delay does not see
+       (it ignores clock latency), and sign-off's port skew in shift then failed at 1.43 ns (limit 1.2 ns)
+     - flow/cirt/eco.tcl, ``setup_skew``, ``port_register``, ``port_path_repair``
+   * - Tie cells shared: one cell for every eight tied pins in each 40 um square
+     - one tie cell per tied pin, 8,999 tie-high cells (65,340 um2), most holding the reset pin of a register
+       without reset high (runs/area_by_class.rst)
+     - flow/cirt/place.tcl
+   * - Clock tree with ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` levels and no dummy loads
+     - the tree builder chose ``sg13g2_buf_16`` at every level, 153,043 um2 and most of the clock's load
+     - flow/cirt/clock.tcl
+   * - A strap from each core supply pad to its own ring, feed points where the straps land
+     - no VDD wire joined a VDD pad to the ring, and the north and south pads fed almost nothing
+       (runs/supply_straps.rst)
+     - flow/cirt/pdn.tcl, signoff/cirt.toml
+
+Area trials T1 and T2
+---------------------
+
+The tie and tree changes were judged at global route against run A0 (main's flow of c9d7d94, which repeats F12
+stage for stage, runs/area_by_class.rst). T1 added to them placement without the placer's kept resizer changes
+(``-keep_resize_below_overflow 0.0``, trial A1 of runs/area_by_class.rst). T2 is the two changes alone, with the
+scan chain change, at six threads. Stage reports, slow corner, functional constraints:
+
+.. code-block:: text
+
+                                      A0 (F12's flow)      T1                    T2 (release 1.1's flow)
+   tie cells after placement          8,999                1,986                 1,986
+   after placement                    112,588 cells 51.7%  97,946 cells 49.9%    104,857 cells 50.7%
+   placement setup WNS / TNS ns       -0.002 / -0.002      -0.033 / -0.179       +0.124 / 0
+   tree stage setup WNS / TNS ns      -0.401 / -1.818      -0.848 / -3.096       +0.001 / 0
+   after the hold stage               54.7%                52.4%                 52.6%
+   global route's setup session       371 endpoints        758 endpoints         547 endpoints
+     below 0 ns before its repair
+   after its repair, WNS / TNS ns     -0.452 / -5.985      -0.317 / -32.643      +0.001 / 0
+                                      (18 endpoints)       (297 endpoints)       (0 endpoints)
+   after global route's setup         54.9%                52.8%                 52.9%
+   overflow                           0                    0                     0
+
+T1 saves most area but leaves 297 endpoints below 0 ns at global route, whose repair stopped with
+RSZ-0062, so it was not taken. T2 is the flow of release 1.1 (d399b92).
+
+On T2's hold database, clk_core at slow arrives from 3.692 to 4.555 ns (mean 4.008 ns, spread 0.863 ns) against
+A0's 3.467 to 4.170 ns (mean 3.704 ns, spread 0.703 ns), and the hold stage inserts 1,189, 264 and 61 cells
+against 1,042, 263 and 15 (scripts/clock_report.tcl, placement parasitics). The smaller tree buffers make the
+tree later and wider by about 0.3 and 0.16 ns.
