@@ -11,9 +11,30 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
+| 1.1 | in progress: flow of d399b92 | F13 | not signed off: the flow is being run from an empty build folder, and sign-off has not run |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
+
+## Release 1.1, in progress
+
+Release 1.1 keeps the frozen RTL and the die of release 1.0 and changes the flow at the causes that release 1.0 and
+run F12 left open (runs/release_1_1.rst): scan chains start beside their scan-in pads, the ECO stage keeps clock
+skew off port registers and mends their setup on the data path, tie cells are shared, the clock tree is built
+from smaller buffers, and each core supply pad is strapped to its own ring. Run F13 is `make signoff` of d399b92
+from an empty build folder at 12 threads; the figures below are its stage reports so far, against F11.
+
+| Item | Before (F11, or F12's flow where named) | Release 1.1 (F13, so far) |
+|---|---|---|
+| Core utilization (cells and macros over the core) | 57.0% final | 52.9% after global route (F12's flow: 55.0% there, 55.1% final) |
+| Tie cells | 8,999 (65,340 um2, F12's flow at global route) | 1,986 (14,414 um2) |
+| Clock tree cells | 153,043 um2, all tree buffers `sg13g2_buf_16` (F12's flow at global route) | 88,973 um2 (`sg13g2_buf_4` leaves, `sg13g2_buf_8` levels) |
+| Global route's setup session, slow | -0.452 ns (F12's flow) | +0.001 ns |
+| clk_core insertion at slow, hold stage | 3.467 to 4.170 ns (F12's flow) | 3.692 to 4.555 ns (mean 4.008 ns) |
+| Supply pads strapped to the ring | none; on F12's flow (run S2's record, estimate) the north and south VDD pads carry 2.16 and 0.07 mA | every pad (estimates on the placed database of run S2: 7.43 and 8.64 mA) |
+| Setup and hold at sign-off, clock power, IR at sign-off, current density | F11's below | not yet run |
+
+## Targets of release 1.0 (run F11)
 
 Release 1.0 is run F11, signed off: its whole `signoff run --record` in the modes func, shift and mbist ended in
 **SIGNOFF PASS** (29 checks passed, none failed; runs/signoff_f11.rst), and the project's checks pass. The RTL is
@@ -29,20 +50,9 @@ database. `make signoff` from the release's own checkout into an empty folder bu
 (runs repeat exactly at a fixed thread count); that whole rebuild was not run for F11. Every figure below is F11's
 unless it names another run.
 
-Trials on F10's placement (runs/clock_and_hold_cells.rst) found where the clock spread and most hold cells come
-from and took them down at the tree and global-route stages; they are not in the flow of this release. Since
-48b63c5, after the release (d9e83f5), main's flow holds trial C3 (second-level clock gates folded onto
-the clock above their upper gate, tree with -balance_levels, scan chains restitched by clock leaf, shift hold
-margin 0.1 ns). Run F12, `make signoff` of 5756efd from an empty build folder at 12 threads, is its first whole
-run: 121,418 cells at 55.1% of the core (F11: 128,210 at 57.0%), and clk_core at slow from 3.467 to 4.484 ns at
-9,364 of 9,366 sinks, mean 3.709 ns (F11: 4.040 ns; scripts/clock_report.tcl and the spread probe, placement
-parasitics). F12 is not signed off: its sign-off failed `slack` and `clocks` at one register, the head of scan
-chain 7, about 2.4 mm from its scan-in pad, which misses setup from win_data[7] by 0.336 ns in func and mbist at
-slow and, with the ECO stage's skew chains on its clock, stands 1.43 ns above the port registers' mean in shift
-(limit 1.2 ns); 25 further checks passed (rtl, equiv, electrical, power, ir, routing, antenna and lvs among them),
-and drc and goals had not ended when this was written. The causes and the fixes for the next run are in
-runs/clock_and_hold_cells.rst (run F12). Main's flow therefore does not build a signed-off database yet, and no
-longer builds F11's: a checkout of d9e83f5 does.
+Run F12 (`make signoff` of 5756efd, main's flow with the clock trials of runs/clock_and_hold_cells.rst) was
+not signed off: slack and clocks failed at the head of scan chain 7, about 2.4 mm from its scan-in pad, whose fixes
+are in release 1.1's flow.
 
 | Target (Statement of Work) | Measured | Run, commit |
 |---|---|---|
@@ -73,11 +83,11 @@ longer builds F11's: a checkout of d9e83f5 does.
 | Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS, each Liberty written in a session of its own corner; the Liberty views carry no arcs for the report port's data outputs, whose clock is generated inside (runs/views.rst) | F11, a09a18a |
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
-Closed: every item of the sign-off command (signoff/pending is empty) and every target marked met above. Open: the
-clock spread and hold-cell count (trial C3, runs/clock_and_hold_cells.rst, is in main's flow since 48b63c5 but not
-in the released one; its first whole run, F12, failed sign-off's slack and clocks at the head of scan chain 7), the
-core utilization (57.0% against the planned 53%) and the instance count (128,210 against the plan's estimate of
-about 32,000). The run records are under `runs/`.
+Closed for release 1.0: every item of the sign-off command (signoff/pending is empty) and every target marked met
+above. Open: the core utilization (57.0% on F11 against the planned 53%; release 1.1's flow reaches 52.9% at global
+route on F13, whose routed and final figures are not in yet), the instance count (128,210 against the plan's
+estimate of about 32,000), the clock spread (F11's 1.49 ns; 0.86 ns on F13's hold stage) and release 1.1 itself,
+which needs F13's flow to end and its whole sign-off. The run records are under `runs/`.
 
 ## Tools
 
@@ -96,7 +106,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `tb/` | the self-checking chip testbench |
 | `sdc/` | constraints for the modes `func`, `shift` and `mbist` |
 | `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, ECO |
-| `scripts/` | floorplan and scan check, clock report, pictures, power feed points; probes of the clock spread, scan order and hold cells (runs/clock_and_hold_cells.rst) and of clock-pin slew (runs/signoff_f11.rst), `*_probe.tcl`, figures only, no verdict |
+| `scripts/` | floorplan and scan check, clock report, area by class, supply current density, pictures, power feed points; probes of the clock spread, scan order and hold cells (runs/clock_and_hold_cells.rst) and of clock-pin slew (runs/signoff_f11.rst), `*_probe.tcl`, figures only, no verdict |
 | `checks/` | the project's own measurements: four-state reset, scan shift, MBIST, clock-gated share, power |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and run records |
@@ -105,12 +115,15 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, vector check, sign-off design, bench, mutants and coverage, synthesis and the flow through placement, early sign-off, floorplan and scan check, four-state simulation |
+| `bash .ci/run` | the test command: model tests, vector check, the current-density check on its cases, sign-off design, bench, mutants and coverage, synthesis and the flow through placement, early sign-off, floorplan and scan check, area by class on the placed database, four-state simulation |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
 | `make eco` | the ECO stage on the routed database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
+| `make area` | standard-cell area by class (flops, clock gates, clock tree, hold, repair, ECO, tie, antenna, logic by unit) of one stage database, `AREA_STAGE=3_place` by default |
+| `make current-density` | current density of the supply grid at 1.25 times full load on sign-off's per-segment currents and the final DEF, against the kit's DC limits (run by `make signoff` after sign-off) |
+| `make current-density-cases` | the current-density check on its test cases: one passes, four must fail |
 | `make views` | hand-off views of the finished database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode), read back against the netlist's ports |
 | `python3 model/make_cases.py` | writes the bench vectors |
 | `bash checks/fourstate/run.sh [netlist]` | four-state reset simulation in Icarus |
@@ -139,3 +152,5 @@ Each was seen to fail once on a bad input, as listed. They measure only what the
 | `flow/cirt/floorplan.tcl`'s outline check (a synthesis needing over 2% more core width than the frozen outline) | the frozen width set to 2,300 um in a scratch copy, against run F9's synthesis |
 | `scripts/clock_report.tcl` | the placed database of run P8, which has no clock tree |
 | `model/test_model.py` | each test with a perturbed expected value |
+| `scripts/area_by_class.tcl` | no database named, a text file as the database, and a placed database with one buffer of an unknown name added (tests/area_by_class.sh) |
+| `scripts/current_density.py` | a segment over its limit, an unparsed line, a missing VSS file and a DEF without SPECIALNETS (tests/cases/current_density) |
