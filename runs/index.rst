@@ -285,6 +285,28 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 112,588
      - 1.561
      - supply_straps.rst
+   * - T1
+     - d399b92's flow with ``-keep_resize_below_overflow 0.0`` on the timing-driven placement, make global-route, 4 and 6 threads
+     - global route's setup session
+     - -0.317
+     - -32.643
+     - -0.090
+     - 0
+     - not routed
+     - 106,357
+     - 1.628
+     - release_1_1.rst
+   * - T2
+     - d399b92 (shared tie cells, smaller tree buffers, scan chains from their pads), make global-route, 6 threads
+     - global route, its hold rounds
+     - +0.001 (global route's setup session)
+     - 0
+     - -0.482 before the global-route hold rounds
+     - 0
+     - not routed
+     - 112,017
+     - 1.633
+     - release_1_1.rst
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
 (runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of the database of record),
