@@ -58,7 +58,11 @@ scan chain change, at six threads. Stage reports, slow corner, functional constr
    overflow                           0                    0                     0
 
 T1 saves most area but leaves 297 endpoints below 0 ns at global route, whose repair stopped with
-RSZ-0062, so it was not taken. T2 is the flow of release 1.1 (d399b92).
+RSZ-0062, so it was not taken. Run again from T1's hold database with ``-max_iterations 20000`` on that repair (at
+three threads), the session ends at the same -0.317 / -32.643 ns, stuck on the tracker's multiplier product, so the
+limit is not the repair's iteration count. Trial A1 of runs/area_by_class.rst, the same placement change on F12's
+tree, ended global route at -0.156 / -0.241 ns; the smaller tree buffers and the placement change together
+leave more endpoints to repair than either alone. T2 is the flow of release 1.1 (d399b92).
 
 On T2's hold database, clk_core at slow arrives from 3.692 to 4.555 ns (mean 4.008 ns, spread 0.863 ns) against
 A0's 3.467 to 4.170 ns (mean 3.704 ns, spread 0.703 ns), and the hold stage inserts 1,189, 264 and 61 cells
