@@ -503,18 +503,55 @@ proc register_slacks {pin} {
 }
 
 # A port register takes no chain: its clock is held to the other port registers' (port skew), and a path
-# from a port into it is bounded by a max delay that ignores clock latency. The scan enable reaches every
-# scan flop, so SCE is not read.
-proc port_register {name} {
+# from a port into it is bounded by a max delay that ignores clock latency. A pad reaches its D or SCD through
+# buffers and logic, or its Q reaches a pad. The scan enable reaches every scan flop, so SCE is not read. The
+# netlist is traced in the database: the timer's search from all inputs aborted the stage after the clock
+# buffers above had been added (RequiredVisitor, vector index out of range).
+set trace_limit 20000
+proc port_register {inst} {
   foreach term {D SCD} {
-    set pin [get_pins -quiet [sta_escape $name]/$term]
-    if {[llength $pin] && [llength [find_timing_paths -from [all_inputs] -to $pin -path_delay max]]} {
+    set iterm [$inst findITerm $term]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [pad_reach [$iterm getNet] back]} {
       return 1
     }
   }
-  set clock [get_pins -quiet [sta_escape $name]/CLK]
-  if {[llength $clock] && [llength [find_timing_paths -from $clock -to [all_outputs] -path_delay max]]} {
+  set output [$inst findITerm Q]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [pad_reach [$output getNet] ahead]} {
     return 1
+  }
+  return 0
+}
+
+# whether a pad lies behind or ahead of a net through cells without a clock pin; a cone over the limit counts
+# as reaching one
+proc pad_reach {net direction} {
+  global trace_limit
+  set queue [list $net]
+  set seen [dict create [$net getId] 1]
+  set cells 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {$direction eq "back" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[$master isPad]} {
+        return 1
+      }
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"} continue
+      if {[incr cells] > $trace_limit} {
+        return 1
+      }
+      foreach pin [$cell getITerms] {
+        if {$direction eq "back" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+        set other [$pin getNet]
+        if {$other eq "NULL" || [dict exists $seen [$other getId]]} continue
+        dict set seen [$other getId] 1
+        lappend queue $other
+      }
+    }
   }
   return 0
 }
@@ -541,7 +578,7 @@ proc setup_skew {setup q} {
       lappend left [format "%s %.3f: no clock pin" $pin $slack]
       continue
     }
-    if {[port_register [plain_name $inst]]} {
+    if {[port_register $inst]} {
       dict set ports $pin $slack
       continue
     }
