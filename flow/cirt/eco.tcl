@@ -505,8 +505,7 @@ proc register_slacks {pin} {
 # A port register takes no chain: its clock is held to the other port registers' (port skew), and a path
 # from a port into it is bounded by a max delay that ignores clock latency. A pad reaches its D or SCD through
 # buffers and logic, or its Q reaches a pad. The scan enable reaches every scan flop, so SCE is not read. The
-# netlist is traced in the database: the timer's search from all inputs aborted the stage after the clock
-# buffers above had been added (RequiredVisitor, vector index out of range).
+# netlist is traced in the database, to keep the timer out of it.
 set trace_limit 20000
 proc port_register {inst} {
   foreach term {D SCD} {
@@ -592,8 +591,9 @@ proc setup_skew {setup q} {
       lappend left [format "%s %.3f: its register's own paths are not read in both modes" $pin $slack]
       continue
     }
-    set before [lindex [register_slacks $pin] 0]
-    dict lappend groups [[$clock getNet] getName] [list $pin $clock [expr {$setup_margin - $slack}] $before]
+    # the slack before is the timing session's: a timer query here, after the clock buffers above and before
+    # any chain, aborted the stage (RequiredVisitor, vector index out of range)
+    dict lappend groups [[$clock getNet] getName] [list $pin $clock [expr {$setup_margin - $slack}] $slack]
   }
 
   set chains 0
