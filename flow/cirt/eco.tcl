@@ -859,12 +859,15 @@ set electrical [electrical_nets $build/reports/5_eco_before.txt $electrical_marg
 
 remove_fillers
 global_route -start_incremental
-lassign [far_clock_sinks] clock_count touched
 lassign [setup_skew $setup $q] skew_cells skew_chains skew_mended skew_left ports
 lassign [port_path_repair $ports] port_paths port_cells port_left port_touched
 lassign [buffer_drivers $electrical 1] driver_count driver_touched
 lassign [hold_delays $hold] hold_pins hold_touched
 lassign [scan_pin_holds] scan_pins scan_touched
+
+# The clock-slew buffers go in last. A timer query after them, with these parasitics, aborted the stage
+# (RequiredVisitor, vector index out of range), so every step that reads the timer runs first.
+lassign [far_clock_sinks] clock_count touched
 set touched [dict merge $touched $driver_touched $hold_touched $scan_touched $port_touched [skew_nets]]
 lappend summary "round 1: $driver_count driver buffers on [dict size $electrical] nets at or over [expr {round($electrical_margin * 100)}]% of a slew or capacitance limit; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints below $setup_margin ns, $skew_left left; $port_cells cells resized on $port_paths port-bounded paths below 0 ns, $port_left still short; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins of registers with a chain"
 set antenna_round1 [reroute $touched]
@@ -880,11 +883,6 @@ lappend summary "round 1 extracted: $slew_round1 slew and $capacitance_round1 ca
 if {$misses || $clock_round1 || [below $setup 0] || [below $hold 0]} {
   remove_fillers
   global_route -start_incremental
-  set touched {}
-  set clock_count 0
-  if {$clock_round1} {
-    lassign [far_clock_sinks] clock_count touched
-  }
   set skew_cells 0
   set skew_chains 0
   set skew_mended 0
@@ -899,14 +897,19 @@ if {$misses || $clock_round1 || [below $setup 0] || [below $hold 0]} {
   }
   set driver_count 0
   set electrical {}
+  set driver_touched {}
   if {$misses} {
     set electrical [electrical_nets $build/reports/5_eco_round1.txt $electrical_margin]
     lassign [buffer_drivers $electrical 2] driver_count driver_touched
-    set touched [dict merge $touched $driver_touched]
   }
   lassign [hold_delays $hold] hold_pins hold_touched
   lassign [scan_pin_holds] scan_pins scan_touched
-  set touched [dict merge $touched $hold_touched $scan_touched $port_touched [skew_nets]]
+  set touched {}
+  set clock_count 0
+  if {$clock_round1} {
+    lassign [far_clock_sinks] clock_count touched
+  }
+  set touched [dict merge $touched $driver_touched $hold_touched $scan_touched $port_touched [skew_nets]]
   lappend summary "round 2: $driver_count driver buffers on [dict size $electrical] nets; $clock_count clock buffers for clock slew; $skew_cells clock buffers and delay cells in $skew_chains chains for $skew_mended of [below $setup $setup_margin] setup endpoints, $skew_left left; $port_cells cells resized on $port_paths port-bounded paths, $port_left still short; hold delay cells on $hold_pins of [below $hold $hold_margin] endpoints below $hold_margin ns and on $scan_pins scan pins"
   set antenna_round2 [reroute $touched]
   lappend summary "round 2 reroute: $antenna_round2 nets over the antenna ratio after the diode rounds"
