@@ -68,3 +68,30 @@ On T2's hold database, clk_core at slow arrives from 3.692 to 4.555 ns (mean 4.0
 A0's 3.467 to 4.170 ns (mean 3.704 ns, spread 0.703 ns), and the hold stage inserts 1,189, 264 and 61 cells
 against 1,042, 263 and 15 (scripts/clock_report.tcl, placement parasitics). The smaller tree buffers make the
 tree later and wider by about 0.3 and 0.16 ns.
+
+Run F13
+-------
+
+F13 is ``make signoff`` of d399b92 in a clean checkout into an empty build folder at 12 threads. Its stages up
+to global route repeat T2's reports exactly (the pad straps leave placement unchanged). The route stage's
+figures, as its log prints them, against F12:
+
+.. code-block:: text
+
+                                        F12                           F13
+   after global route                   120,899 cells, 55.0%          112,443 cells, 52.9%
+   first detailed route                 0 router violations           0 router violations after the diode rounds
+   route stage, extracted rounds        -0.911 / -0.831 ns            -0.464 / -0.316 ns
+                                        (TNS -6.336 / -3.493)         (TNS -2.654 / -0.930)
+   after the route stage                                              112,734 cells, 1,639,976 um2, 53.0%
+
+The ECO stage's timing sessions on the routed database found no setup endpoint below 0 ns in any mode: two
+below its 0.05 ns margin in func and mbist at slow (``scan_tail_q[2]/D`` +0.032 ns, a port register, and a
+correlator product register +0.049 ns). The stage then aborted three times inside OpenSTA with the same
+assertion (``RequiredVisitor::visitFromToPath``, vector index out of range), each at the first timer query after
+its clock-slew step had added 34 buffers beside far clock sinks: first in the port-register test (a search from
+all inputs), then in the reading of a register's slack before its chain. The stage now finds port registers by
+tracing the netlist in the database (9a73136), judges a chain's gain against the timing session's slack
+(03cf20a), and adds the clock-slew buffers after every step that reads the timer (c85bbc2). From c85bbc2 the
+same build folder's ``make signoff`` ran the ECO stage again, with the stages before it kept. The smaller tree
+buffers are why the clock-slew step has more to do than on F12 (34 buffers against 25).
