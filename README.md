@@ -11,7 +11,7 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
-| 1.1 | in progress: flow of d399b92 | F13 | not signed off: the flow is being run from an empty build folder, and sign-off has not run |
+| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: the ECO stage was running when this was written, and sign-off has not run |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
@@ -22,14 +22,16 @@ Release 1.1 keeps the frozen RTL and the die of release 1.0 and changes the flow
 run F12 left open (runs/release_1_1.rst): scan chains start beside their scan-in pads, the ECO stage keeps clock
 skew off port registers and mends their setup on the data path, tie cells are shared, the clock tree is built
 from smaller buffers, and each core supply pad is strapped to its own ring. Run F13 is `make signoff` of d399b92
-from an empty build folder at 12 threads; the figures below are its stage reports so far, against F11.
+from an empty build folder at 12 threads, continued from its ECO stage in the same build folder at c85bbc2 after
+that stage had aborted inside the timer (runs/release_1_1.rst); the figures below are its stage reports so far,
+against F11.
 
 | Item | Before (F11, or F12's flow where named) | Release 1.1 (F13, so far) |
 |---|---|---|
-| Core utilization (cells and macros over the core) | 57.0% final | 52.9% after global route (F12's flow: 55.0% there, 55.1% final) |
+| Core utilization (cells and macros over the core) | 57.0% final | 53.0% after routing, before the ECO stage (F12's flow: 55.0% after global route, 55.1% final) |
 | Tie cells | 8,999 (65,340 um2, F12's flow at global route) | 1,986 (14,414 um2) |
 | Clock tree cells | 153,043 um2, all tree buffers `sg13g2_buf_16` (F12's flow at global route) | 88,973 um2 (`sg13g2_buf_4` leaves, `sg13g2_buf_8` levels) |
-| Global route's setup session, slow | -0.452 ns (F12's flow) | +0.001 ns |
+| Setup at slow, flow's own timing | global route -0.452 ns, route stage's last extracted round -0.831 ns (F12) | global route +0.001 ns, route stage's last extracted round -0.316 ns; no endpoint below 0 ns in any mode in the ECO stage's sessions on the routed database |
 | clk_core insertion at slow, hold stage | 3.467 to 4.170 ns (F12's flow) | 3.692 to 4.555 ns (mean 4.008 ns) |
 | Supply pads strapped to the ring | none; on F12's flow (run S2's record, estimate) the north and south VDD pads carry 2.16 and 0.07 mA | every pad (estimates on the placed database of run S2: 7.43 and 8.64 mA) |
 | Setup and hold at sign-off, clock power, IR at sign-off, current density | F11's below | not yet run |
