@@ -95,3 +95,42 @@ tracing the netlist in the database (9a73136), judges a chain's gain against the
 (03cf20a), and adds the clock-slew buffers after every step that reads the timer (c85bbc2). From c85bbc2 the
 same build folder's ``make signoff`` ran the ECO stage again, with the stages before it kept. The smaller tree
 buffers are why the clock-slew step has more to do than on F12 (34 buffers against 25).
+
+The ECO stage from c85bbc2 ended in one round, as its report prints:
+
+.. code-block:: text
+
+   eco: round 1: 63 driver buffers on 63 nets at or over 90% of a slew or capacitance limit; 34 clock buffers for
+        clock slew; 1 clock buffers and delay cells in 1 chains for 1 of 2 setup endpoints below 0.05 ns, 0 left;
+        0 cells resized on 0 port-bounded paths below 0 ns, 0 still short; hold delay cells on 0 of 0 endpoints
+        below 0.05 ns and on 0 scan pins of registers with a chain
+   eco: round 1 reroute: 0 nets over the antenna ratio after the diode rounds
+   eco: round 1 extracted: 11 slew and 11 capacitance misses, 0 nets inside the chip; 0 clock pins over 0.165 ns
+        of slew; 0 setup and 0 hold endpoints below 0 ns
+   eco: round 2: not needed
+   eco: after: hold endpoints below 0 ns in any mode or corner: 0; worst fraction_q[0]/SCD 0.0204 shift fast
+   eco: after: setup endpoints below 0 ns in any mode or corner: 0; worst _152931_/GATE 0.0333 func slow
+
+The port register among the two (``scan_tail_q[2]``) took no chain. GR marks run A0's figure at global route,
+which repeats F12's flow. The finished database, against F12's and F11's (``scripts/clock_report.tcl`` and ``scripts/area_by_class.tcl`` on ``6_final.odb``, slow corner):
+
+.. code-block:: text
+
+                                   F11                 F12                 F13
+   standard cells                  128,210             121,418             112,878
+   standard-cell area um2          1,885,388           1,768,984           1,642,538
+   core utilization                57.0%               55.1%               53.0% (53.02%: 1,015 um2 above 53%)
+   clock cells um2                 not counted         153,043 (A0, GR)    88,973, and 802 of the ECO stage
+   tie cells                       not counted         8,999 (A0, GR)      1,986
+   clk_core at slow, ns            3.620 to 5.113      3.467 to 5.201      3.692 to 4.907 (mean 4.010)
+   clk_rpt at slow, ns             5.375 to 5.420      5.572 to 5.612      5.862 to 5.888
+
+Sign-off of F13 (``make signoff``'s whole run with ``--record``, 12 jobs), the items that had ended when this was
+written, as printed: lock, design, size, structure, placement, bench, antenna, coverage, crossings, equiv,
+parasitics, electrical (28 of 28), slack (57 of 57), corners, grid, macros, gatesim, constrained, exceptions,
+clocks (27 of 27, port skew and clock-pin slew among them), sdc and power passed; none failed. The items rtl, lvs,
+drc, routing, ir, mutants and goals had not ended, and ended with the session's runs, so F13 is not signed off
+and the current-density check has not read sign-off's currents. In a session of its own on the final database
+with its slow extraction, functional and MBIST constraints (as ``make timing`` reads them), the worst setup slack
+is +0.033 ns (a clock gate's enable) with 127 endpoints under 0.3 ns, against F11's +0.015 ns and 193; the worst
+hold slack at slow is +0.060 ns.

@@ -11,7 +11,7 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
-| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: the ECO stage was running when this was written, and sign-off has not run |
+| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 22 sign-off items passed and none failed before the session's runs were stopped; rtl, lvs, drc, routing, ir, mutants and goals did not end |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
@@ -23,18 +23,18 @@ run F12 left open (runs/release_1_1.rst): scan chains start beside their scan-in
 skew off port registers and mends their setup on the data path, tie cells are shared, the clock tree is built
 from smaller buffers, and each core supply pad is strapped to its own ring. Run F13 is `make signoff` of d399b92
 from an empty build folder at 12 threads, continued from its ECO stage in the same build folder at c85bbc2 after
-that stage had aborted inside the timer (runs/release_1_1.rst); the figures below are its stage reports so far,
-against F11.
+that stage had aborted inside the timer (runs/release_1_1.rst). The figures below are from its finished database
+and the sign-off items that ended, against F11 or F12's flow.
 
 | Item | Before (F11, or F12's flow where named) | Release 1.1 (F13, so far) |
 |---|---|---|
-| Core utilization (cells and macros over the core) | 57.0% final | 53.0% after routing, before the ECO stage (F12's flow: 55.0% after global route, 55.1% final) |
+| Core utilization (cells and macros over the core) | 57.0% (F12: 55.1%) | 53.0%, 112,878 cells of 1,642,538 um2 (53.02%, 1,015 um2 above 53%) |
 | Tie cells | 8,999 (65,340 um2, F12's flow at global route) | 1,986 (14,414 um2) |
 | Clock tree cells | 153,043 um2, all tree buffers `sg13g2_buf_16` (F12's flow at global route) | 88,973 um2 (`sg13g2_buf_4` leaves, `sg13g2_buf_8` levels) |
-| Setup at slow, flow's own timing | global route -0.452 ns, route stage's last extracted round -0.831 ns (F12) | global route +0.001 ns, route stage's last extracted round -0.316 ns; no endpoint below 0 ns in any mode in the ECO stage's sessions on the routed database |
-| clk_core insertion at slow, hold stage | 3.467 to 4.170 ns (F12's flow) | 3.692 to 4.555 ns (mean 4.008 ns) |
+| Setup and hold | sign-off slack passes; func and mbist at slow +0.015 ns, 193 endpoints under 0.3 ns | sign-off slack passes (57 of 57 items); func and mbist at slow +0.033 ns, 127 endpoints under 0.3 ns, hold at slow +0.060 ns (own session on sign-off's extraction); the ECO stage's after figures: no endpoint below 0 ns in any mode at either corner, worst hold +0.020 ns (shift, fast) |
+| clk_core insertion at slow, final | 3.620 to 5.113 ns (F12: 3.467 to 5.201 ns) | 3.692 to 4.907 ns, mean 4.010 ns; sign-off clocks passes 27 of 27 (port skew and clock-pin slew) |
 | Supply pads strapped to the ring | none; on F12's flow (run S2's record, estimate) the north and south VDD pads carry 2.16 and 0.07 mA | every pad (estimates on the placed database of run S2: 7.43 and 8.64 mA) |
-| Setup and hold at sign-off, clock power, IR at sign-off, current density | F11's below | not yet run |
+| Clock power, IR and current density at sign-off | F11's below | not measured: sign-off's ir did not end; the project's power check on F13 is in runs/release_1_1.rst where it ended |
 
 ## Targets of release 1.0 (run F11)
 
@@ -86,9 +86,8 @@ are in release 1.1's flow.
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
 Closed for release 1.0: every item of the sign-off command (signoff/pending is empty) and every target marked met
-above. Open: the core utilization (57.0% on F11 against the planned 53%; release 1.1's flow reaches 52.9% at global
-route on F13, whose routed and final figures are not in yet), the instance count (128,210 against the plan's
-estimate of about 32,000), the clock spread (F11's 1.49 ns; 0.86 ns on F13's hold stage) and release 1.1 itself,
+above. Open: the core utilization (57.0% on F11 against the planned 53%; 53.02% on F13, whose sign-off has not ended), the instance count (128,210 against the plan's
+estimate of about 32,000), the clock spread (F11's 1.49 ns; 1.22 ns on F13, 0.86 ns on its hold stage) and release 1.1 itself,
 which needs F13's flow to end and its whole sign-off. The run records are under `runs/`.
 
 ## Tools
