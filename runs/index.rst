@@ -298,15 +298,15 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - release_1_1.rst
    * - F13
      - d399b92 up to routing, make signoff from an empty build folder, 12 threads; ECO stage onward at c85bbc2 in the same folder
-     - route; the ECO stage was running when this row was written (it had aborted three times inside the timer before c85bbc2)
-     - -0.316 (route stage's second extracted round); no endpoint below 0 ns in the ECO stage's sessions
-     - -0.930 (route stage)
-     - +0.046 (route stage)
+     - ECO stage (one round), finish, GDS; whole sign-off with --record stopped with the session: 22 items passed, none failed, rtl, lvs, drc, routing, ir, mutants and goals not ended
+     - +0.033 (own session on the final database, func and mbist, slow; sign-off slack passes 57 of 57)
      - 0
-     - 0 router violations, 0 antenna nets after the route stage
-     - 112,734
-     - 1.640
-     - release_1_1.rst
+     - +0.020 (ECO stage's after figures, shift fast)
+     - 0
+     - 0 router violations; antenna passes at sign-off; DRC and LVS not ended
+     - 112,878
+     - 1.643
+     - release_1_1.rst (run F13); picture layout_f13.png
    * - T2
      - d399b92 (shared tie cells, smaller tree buffers, scan chains from their pads), make global-route, 6 threads
      - global route, its hold rounds

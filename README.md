@@ -26,6 +26,8 @@ from an empty build folder at 12 threads, continued from its ECO stage in the sa
 that stage had aborted inside the timer (runs/release_1_1.rst). The figures below are from its finished database
 and the sign-off items that ended, against F11 or F12's flow.
 
+![Routed layout of run F13, drawn by scripts/picture.py from its final database](runs/layout_f13.png)
+
 | Item | Before (F11, or F12's flow where named) | Release 1.1 (F13, so far) |
 |---|---|---|
 | Core utilization (cells and macros over the core) | 57.0% (F12: 55.1%) | 53.0%, 112,878 cells of 1,642,538 um2 (53.02%, 1,015 um2 above 53%) |
