@@ -128,9 +128,54 @@ which repeats F12's flow. The finished database, against F12's and F11's (``scri
 Sign-off of F13 (``make signoff``'s whole run with ``--record``, 12 jobs), the items that had ended when this was
 written, as printed: lock, design, size, structure, placement, bench, antenna, coverage, crossings, equiv,
 parasitics, electrical (28 of 28), slack (57 of 57), corners, grid, macros, gatesim, constrained, exceptions,
-clocks (27 of 27, port skew and clock-pin slew among them), sdc and power passed; none failed. The items rtl, lvs,
-drc, routing, ir, mutants and goals had not ended, and ended with the session's runs, so F13 is not signed off
-and the current-density check has not read sign-off's currents. In a session of its own on the final database
+clocks (27 of 27, port skew and clock-pin slew among them), sdc, power, mutants and ir (2 of 2) passed, and one
+failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 988 s
+           fail rules/Metal_Spacing/TopMetal1: 1 in .../signoff/routing/violations.txt: net32631 and net36019 at
+           819.250 690.900 um
+
+The two are signal nets; the route stage's and the ECO stage's detailed routes had reported no violation. The
+items rtl, lvs, drc and goals had not ended and ended with the session's runs, so F13 is not signed off. The fix
+is an ECO step that removes those two nets' wires and routes them again. In a session of its own on the final database
 with its slow extraction, functional and MBIST constraints (as ``make timing`` reads them), the worst setup slack
 is +0.033 ns (a clock gate's enable) with 127 endpoints under 0.3 ns, against F11's +0.015 ns and 193; the worst
 hold slack at slow is +0.060 ns.
+
+Power, IR and current density on F13
+------------------------------------
+
+``checks/power/run.sh`` on F13's final netlist and database (``POWER_THREADS=2``, the flow's slow SPEF), workload,
+anchor and idle activity from the gate-level bench, typical corner unless named, against F11 (mW):
+
+.. code-block:: text
+
+                                   F11                 F13
+   full load, cells                51.56               37.97
+     of it the clock network       29.19               16.39
+   full load, SRAMs                8.54                8.54
+   full load, pads                 11.16               11.17
+   full load, total                71.25               57.67
+   full load, total at slow        58.29               47.61
+   idle cells                      6.62                6.66 (clock network 5.61)
+   idle against full load          12.84%              17.53%   FAIL (limit 15%)
+   one anchor, cells and SRAMs     35.91%              38.80%   (limit 40%)
+
+The smaller tree takes 12.8 mW off the clock network at full load, but the idle power, almost all of it the part
+of the tree above the clock gates that runs while they are closed, stays at F11's 6.6 mW, so its share of the
+smaller full load rises over the specification's 15%. The check fails and stays listed. The cause points at the
+ungated levels of the tree (the root and the levels above the gates keep ``sg13g2_buf_16``, 936 cells on F13),
+which the next run has to take down, not at the ratio. The same activity is only zero-delay, so glitch power is
+left out, as for F11.
+
+IR at 1.25 times full load (``checks/power``, the project's own solution on the same activity): VDD 3.72 mV
+(0.31%) at sign-off's feed points and 3.76 mV (0.31%) fed at the bond pads, VSS 2.94 mV (0.24%) and 3.09 mV (0.26%),
+against F11's 0.39% and 0.35% at the feed points and 0.51% and 0.40% at the bond pads. Sign-off's ir passes 2 of 2.
+The current per pad was not written on F13; runs/supply_straps.rst gives it on the placed database (estimates).
+
+``make current-density`` on sign-off's per-segment currents of F13 at 1.25 times full load passes (``CURRENT
+DENSITY PASS``). The highest use of a limit, as printed: Metal1 follow-pins 15.5% (VSS) and 13.6% (VDD), Metal5
+stripes 5.1%, the ring 4.3% (VSS, TopMetal1) and 3.3% (VDD, TopMetal2), TopMetal2 stripes 3.1%, the pad straps
+1.2% (VSS) and 0.8% (VDD), their TopVia2 arrays 0.8% and 0.5%.

@@ -11,7 +11,7 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
-| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 22 sign-off items passed and none failed before the session's runs were stopped; rtl, lvs, drc, routing, ir, mutants and goals did not end |
+| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 24 sign-off items passed; routing failed on one TopMetal1 spacing between two signal nets; rtl, lvs, drc and goals did not end before the session's runs were stopped |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
@@ -36,7 +36,12 @@ and the sign-off items that ended, against F11 or F12's flow.
 | Setup and hold | sign-off slack passes; func and mbist at slow +0.015 ns, 193 endpoints under 0.3 ns | sign-off slack passes (57 of 57 items); func and mbist at slow +0.033 ns, 127 endpoints under 0.3 ns, hold at slow +0.060 ns (own session on sign-off's extraction); the ECO stage's after figures: no endpoint below 0 ns in any mode at either corner, worst hold +0.020 ns (shift, fast) |
 | clk_core insertion at slow, final | 3.620 to 5.113 ns (F12: 3.467 to 5.201 ns) | 3.692 to 4.907 ns, mean 4.010 ns; sign-off clocks passes 27 of 27 (port skew and clock-pin slew) |
 | Supply pads strapped to the ring | none; on F12's flow (run S2's record, estimate) the north and south VDD pads carry 2.16 and 0.07 mA | every pad (estimates on the placed database of run S2: 7.43 and 8.64 mA) |
-| Clock power, IR and current density at sign-off | F11's below | not measured: sign-off's ir did not end; the project's power check on F13 is in runs/release_1_1.rst where it ended |
+| Full-load power, typical (checks/power) | 71.25 mW, cells 51.56 of which clock network 29.19; 58.29 mW at slow | 57.67 mW, cells 37.97 of which clock network 16.39; 47.61 mW at slow |
+| Idle standard-cell power at most 15% of full load | 12.84% | **17.53%, fails**: idle stays at 6.66 mW (5.61 mW of it the ungated levels of the tree) while full load fell |
+| One anchor at most 40% of full load | 35.91% | 38.80% |
+| Static IR at 1.25 times full load, sign-off's feed points / bond pads | VDD 0.39% / 0.51%, VSS 0.35% / 0.40% | VDD 0.31% / 0.31%, VSS 0.24% / 0.26%; sign-off ir passes 2 of 2 |
+| Supply current density at 1.25 times full load | not checked | passes on sign-off's currents; highest use 15.5% (Metal1 follow-pins), pad straps 1.2% |
+| Routing | sign-off routing 6 of 6 | **fails 5 of 6**: one TopMetal1 spacing between net32631 and net36019 at (819.25, 690.90) um |
 
 ## Targets of release 1.0 (run F11)
 
@@ -90,7 +95,9 @@ are in release 1.1's flow.
 Closed for release 1.0: every item of the sign-off command (signoff/pending is empty) and every target marked met
 above. Open: the core utilization (57.0% on F11 against the planned 53%; 53.02% on F13, whose sign-off has not ended), the instance count (128,210 against the plan's
 estimate of about 32,000), the clock spread (F11's 1.49 ns; 1.22 ns on F13, 0.86 ns on its hold stage) and release 1.1 itself,
-which needs F13's flow to end and its whole sign-off. The run records are under `runs/`.
+which is not signed off: F13's sign-off failed routing on one TopMetal1 spacing, the project's power check fails
+the idle share (17.53% against 15%) since the smaller tree cut full-load power but not the ungated tree's idle power,
+and rtl, lvs, drc and goals did not end. The run records are under `runs/`.
 
 ## Tools
 
