@@ -298,7 +298,7 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - release_1_1.rst
    * - F13
      - d399b92 up to routing, make signoff from an empty build folder, 12 threads; ECO stage onward at c85bbc2 in the same folder
-     - ECO stage (one round), finish, GDS; whole sign-off with --record stopped with the session: 22 items passed, none failed, rtl, lvs, drc, routing, ir, mutants and goals not ended
+     - ECO stage (one round), finish, GDS; whole sign-off with --record stopped with the session: 25 items passed, routing failed (one TopMetal1 spacing), lvs, drc and goals not ended
      - +0.033 (own session on the final database, func and mbist, slow; sign-off slack passes 57 of 57)
      - 0
      - +0.020 (ECO stage's after figures, shift fast)

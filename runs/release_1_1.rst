@@ -128,8 +128,8 @@ which repeats F12's flow. The finished database, against F12's and F11's (``scri
 Sign-off of F13 (``make signoff``'s whole run with ``--record``, 12 jobs), the items that had ended when this was
 written, as printed: lock, design, size, structure, placement, bench, antenna, coverage, crossings, equiv,
 parasitics, electrical (28 of 28), slack (57 of 57), corners, grid, macros, gatesim, constrained, exceptions,
-clocks (27 of 27, port skew and clock-pin slew among them), sdc, power, mutants and ir (2 of 2) passed, and one
-failed:
+clocks (27 of 27, port skew and clock-pin slew among them), sdc, power, mutants, ir (2 of 2) and rtl (7 of 7)
+passed (rtl with 804 of 32,443 compare points resting on 20,000 random cycles, not a proof), and one failed:
 
 .. code-block:: text
 
@@ -138,7 +138,7 @@ failed:
            819.250 690.900 um
 
 The two are signal nets; the route stage's and the ECO stage's detailed routes had reported no violation. The
-items rtl, lvs, drc and goals had not ended and ended with the session's runs, so F13 is not signed off. The fix
+items lvs, drc and goals had not ended and ended with the session's runs, so F13 is not signed off. The fix
 is an ECO step that removes those two nets' wires and routes them again. In a session of its own on the final database
 with its slow extraction, functional and MBIST constraints (as ``make timing`` reads them), the worst setup slack
 is +0.033 ns (a clock gate's enable) with 127 endpoints under 0.3 ns, against F11's +0.015 ns and 193; the worst

@@ -11,7 +11,7 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
-| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 24 sign-off items passed; routing failed on one TopMetal1 spacing between two signal nets; rtl, lvs, drc and goals did not end before the session's runs were stopped |
+| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 25 sign-off items passed (rtl 7 of 7 among them); routing failed on one TopMetal1 spacing between two signal nets; lvs, drc and goals did not end before the session's runs were stopped |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
@@ -97,7 +97,7 @@ above. Open: the core utilization (57.0% on F11 against the planned 53%; 53.02% 
 estimate of about 32,000), the clock spread (F11's 1.49 ns; 1.22 ns on F13, 0.86 ns on its hold stage) and release 1.1 itself,
 which is not signed off: F13's sign-off failed routing on one TopMetal1 spacing, the project's power check fails
 the idle share (17.53% against 15%) since the smaller tree cut full-load power but not the ungated tree's idle power,
-and rtl, lvs, drc and goals did not end. The run records are under `runs/`.
+and lvs, drc and goals did not end. The run records are under `runs/`.
 
 ## Tools
 
