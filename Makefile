@@ -13,7 +13,7 @@ BLOCK := flow/$(FLOW_BLOCK)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
-.PHONY: all synth floorplan place cts hold route eco finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
+.PHONY: all synth floorplan place cts hold route eco tidy finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
 .PHONY: current-density current-density-cases
 all: place
 
@@ -24,6 +24,7 @@ cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_hold.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+tidy: $(BUILD)/5_tidy.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -44,7 +45,8 @@ $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc
 $(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
 $(eval $(call inputs,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/eco.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
-$(eval $(call inputs,finish,$(BUILD)/5_eco.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,tidy,$(BUILD)/5_eco.odb $(COMMON) sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/tidy.tcl $(BLOCK)/gate_timing.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,finish,$(BUILD)/5_tidy.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
 
 $(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
 	yosys -q -c $(BLOCK)/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
@@ -88,6 +90,11 @@ $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
 # mode at both corners (flow/cirt/eco.tcl)
 $(BUILD)/5_eco.odb: $(BUILD)/inputs/eco.sha
 	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/5_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_eco.log; exit 1)
+
+# the clock gates' delay cells moved behind the gates, and the router's rule check over the whole die with
+# the marked nets routed again (flow/cirt/tidy.tcl)
+$(BUILD)/5_tidy.odb: $(BUILD)/inputs/tidy.sha
+	$(OPENROAD) $(BLOCK)/tidy.tcl > $(BUILD)/logs/5_tidy.log 2>&1 || (tail -20 $(BUILD)/logs/5_tidy.log; exit 1)
 
 $(BUILD)/6_final.odb: $(BUILD)/inputs/finish.sha
 	$(OPENROAD) $(BLOCK)/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; exit 1)

@@ -2,7 +2,7 @@ source [file join $::env(FLOW_DIR) lib.tcl]
 
 # Reported at the slow corner alone, with extracted parasitics. With both corners loaded the report clocks
 # mix their latencies and the stage read -3.05 ns on the report port, a figure that no single corner has.
-load_stage 5_eco slow
+load_stage 5_tidy slow
 
 global_connect
 
