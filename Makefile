@@ -14,7 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
 .PHONY: all synth floorplan place cts hold route eco tidy finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
-.PHONY: current-density current-density-cases
+.PHONY: current-density current-density-cases pad-current-cases
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -221,6 +221,19 @@ current-density:
 
 # the same check on its cases: it passes the one within the limits and fails each other on its own fault
 DENSITY_CASES := tests/cases/current_density
+# the pad-current sum of checks/power on a good case and on three bad ones that it must fail
+PAD_CASES := tests/cases/pad_currents
+pad-current-cases:
+	@mkdir -p build
+	python3 checks/power/pad_currents.py $(PAD_CASES)/feeds $(PAD_CASES)/within.csv VDD 10 | grep -q '^PAD CURRENTS VDD PASS'
+	@for case in 'short carry 6.00 mA' 'unparsed line 3: unparsed' 'lonely no segment leaves'; do \
+	  set -- $$case; name=$$1; shift; \
+	  if python3 checks/power/pad_currents.py $(PAD_CASES)/feeds $(PAD_CASES)/$$name.csv VDD 10 > build/pad_current_case.log; then \
+	    echo "pad currents: $$name passed"; exit 1; fi; \
+	  grep -q "^FAIL.*$$*" build/pad_current_case.log || { cat build/pad_current_case.log; exit 1; }; \
+	  echo "pad currents: $$name fails as it must: $$(grep -m1 '^FAIL' build/pad_current_case.log)"; \
+	done
+
 current-density-cases:
 	@mkdir -p build
 	python3 scripts/current_density.py $(DENSITY_CASES)/grid.def $(DENSITY_CASES)/within $(DENSITY_CASES)/tech.lef | \

@@ -158,5 +158,11 @@ foreach box $boxes {
 close $marks
 $pin setPlacementStatus FIRM
 
-analyze_power_grid -net $net_name -voltage_file $folder/$net_name.$feed.voltage.csv
+# fed at the bond pads, the segment currents as well, from which checks/power/pad_currents.py sums each pad's
+if {$feed eq "pads"} {
+  analyze_power_grid -net $net_name -voltage_file $folder/$net_name.$feed.voltage.csv -enable_em \
+    -em_outfile $folder/$net_name.$feed.current.csv
+} else {
+  analyze_power_grid -net $net_name -voltage_file $folder/$net_name.$feed.voltage.csv
+}
 puts "IR SOLVED $net_name $feed"

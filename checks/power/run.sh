@@ -224,6 +224,18 @@ for net in VDD VSS; do
   done
 done
 
+# each supply pad's current at full load, fed at the bond pads (checks/power/pad_currents.py)
+for net in VDD VSS; do
+  applied=$(awk '/^IR APPLIED/ { print $3 }' $OUT/ir/$net.pads.log 2>/dev/null)
+  if [ -z "$applied" ] || [ ! -f $OUT/ir/$net.pads.current.csv ]; then
+    echo "PAD CURRENTS FAIL: no solution with segment currents for $net fed at the bond pads" >> $OUT/report.txt
+    ir_status=1
+    continue
+  fi
+  python3 checks/power/pad_currents.py $OUT/ir/$net.pads.feeds $OUT/ir/$net.pads.current.csv $net \
+    $(python3 -c "print($applied / $SUPPLY)") >> $OUT/report.txt 2>&1 || ir_status=1
+done
+
 cat $OUT/report.txt
 [ $power_status -eq 0 ] || { grep -q "^POWER FAIL" $OUT/report.txt || echo "POWER FAIL"; exit 1; }
 [ $ir_status -eq 0 ] || fail "IR maps failed"
