@@ -8,10 +8,12 @@ and it replaces the hub board's FPGA with the same pinout and report timing. The
 tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
 specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Each figure below names the run that produced it or the constraint file that sets it. Run F11 (RTL a102f4c; the
-stages up to routing from a clean build of fb2042d, run F10, and the ECO stage, finish and GDS from a09a18a;
-sign-off at a09a18a) is the build of the whole sign-off run of record; figures of the earlier builds F4 (scripts
-6642331), F6b and F9 of the same RTL are named as such. The design is signed off (Known limits and open items).
+Each figure below names the run that produced it or the constraint file that sets it. Run F13 (RTL a102f4c; the
+flow of cb584a8, built in one folder from d399b92 up to routing, the ECO stage of c85bbc2 and the tidy stage,
+finish, GDS and sign-off of cb584a8) is release 1.1, the build of the sign-off run of record. Run F11 (the stages up
+to routing from a clean build of fb2042d, run F10, and the ECO stage, finish, GDS and sign-off of a09a18a) is
+release 1.0; figures of the earlier builds F4 (scripts 6642331), F6b and F9 of the same RTL are named as such.
+The state of the sign-off is given under Known limits and open items.
 
 
 Pads and supplies
@@ -21,7 +23,8 @@ The ring holds 35 signal pads, six VDD and six VSS core supply pads, and four IO
 pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. Every pad carries a 70 × 70 um bond pad
 (``bondpad_70x70``) on TopMetal2, and the kit's pad fillers close the gaps between pads. The order below is the
 one that ``flow/cirt/pads.tcl`` places, and every position and centre was read back from the routed DEF of run
-F4; each centre equals that of run F11's finished database.
+F4; each centre equals that of run F11's finished database, and release 1.1 places the pads with the same
+script, unchanged since.
 
 Positions count from south to north on the west and east sides, and from west to east on the north and south
 sides. The last column gives the bond pad's centre along its side, in um from the die's south-west corner. Across
@@ -119,8 +122,9 @@ feeds the core grid where those straps land on the ring (``[power]`` in ``signof
 supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
 a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
-Full-load power is 71.25 mW at the typical corner (checks/power) and 73.46 mW by sign-off's power item, with
-workload activity on the final netlist (run F11).
+Full-load power is 56.74 mW at the typical corner (checks/power) and 60.12 mW by sign-off's power item, with
+workload activity on the final netlist (run F13; 71.25 and 73.46 mW on run F11). At full load each core supply pad carries 2.96 to 11.05 mA (run F13, fed at the
+bond pads: checks/power's pad currents), under the third of a rail's current that each strap is sized for.
 
 
 Clocks
@@ -174,10 +178,9 @@ runs on the functional clocks (``sdc/mbist.sdc`` reads ``sdc/func.sdc``). With `
 ``ring_clk`` and ``clk_rpt`` domains take ``clk_core`` through the test clock multiplexers, and ``rpt_clk`` is then
 the inverse of ``clk_core``.
 
-The clock trees of run F11 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
-the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider.
-The latest ``clk_core`` sinks are registers that the ECO stage clocks later, through buffer and delay-cell chains on
-their clock pins, to meet setup (``u_merger.derotated_im_q[0]`` at 5.113 ns at the slow corner).
+The clock trees of run F13 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
+the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider. Run F11's
+``clk_core`` spanned 3.620 to 5.113 ns at the slow corner and 1.794 to 2.647 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +192,20 @@ their clock pins, to meet setup (``u_merger.derotated_im_q[0]`` at 5.113 ns at t
      - Fast corner (ns)
    * - ``clk_core``
      - 9,366
-     - 3.620 to 5.113
-     - 1.794 to 2.647
+     - 3.614 to 4.920
+     - 1.787 to 2.473
    * - ``win_clk``
      - 175
-     - 2.183 to 2.254
-     - 1.011 to 1.086
+     - 2.252 to 2.602
+     - 1.063 to 1.263
    * - ``ring_clk``
      - 94
-     - 2.228 to 2.612
-     - 1.194 to 1.368
+     - 2.189 to 2.575
+     - 1.175 to 1.346
    * - ``clk_rpt``
      - 72
-     - 5.375 to 5.420
-     - 2.570 to 2.591
+     - 5.862 to 5.888
+     - 2.688 to 2.703
 
 
 Resets
@@ -410,7 +413,7 @@ Each memory is marched over its own depth, 512 rows, or 256 for ``u_state``.
 
 Clearing ``port_reset`` or ``engine_reset`` during a run aborts it, sets ``mbist_done`` and keeps the failures
 found so far. ``rst_n`` stops a run and clears every flag. A MEM command during a run is refused. On the final
-netlists of runs F4, F9 and F11, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck
+netlists of runs F4, F9, F11 and F13, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck
 on any one memory sets that memory's flag alone.
 
 
@@ -472,7 +475,7 @@ Chains
 ------
 
 The chain order follows the placement, so the lengths are those of one build. Run F4 gave the lengths below, and
-run F11's are the same; they count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``,
+runs F11's and F13's are the same; they count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``,
 where M leaves out the tail. The flops of the smaller clock domains stand as one block inside a chain, between
 ``clk_core`` flops.
 
@@ -535,7 +538,7 @@ where M leaves out the tail. The flops of the smaller clock domains stand as one
      - 1,209
      -
 
-Runs F4, F9 and F11 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their
+Runs F4, F9, F11 and F13 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their
 final netlists ``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain
 at 25 MHz, and each chain delivers it unchanged after exactly its length. Only shift is constrained and
 simulated. The modes are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is
@@ -570,7 +573,7 @@ Hand-off views
 ``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
 LEF, Liberty at the slow, typical and fast corners (each from its own RC corner, without a driving cell on the
 clock ports), the netlist, SPEF at each corner and the SDC of each mode (func, shift and mbist), and reads the LEF
-and Liberty back against the netlist's ports. On run F11 it ended in VIEWS PASS. The Liberty views carry no arcs
+and Liberty back against the netlist's ports. On runs F11 and F13 it ended in VIEWS PASS. The Liberty views carry no arcs
 for ``rpt_data`` and ``rpt_valid``, since their clock is generated inside the chip: time the report port from the
 netlist, SPEF and SDC.
 
@@ -578,9 +581,10 @@ netlist, SPEF and SDC.
 Known limits and open items
 ===========================
 
-The design is signed off. The whole sign-off run of record, on run F11 at a09a18a, ended in SIGNOFF PASS in the
-modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at every corner,
-electrical, clocks and the die area among them. The items below are the limits of what was checked, with their figures from that run.
+The design is signed off. The whole sign-off run of record of release 1.1, on run F13 at cb584a8, ended in SIGNOFF
+PASS in the modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at every
+corner, electrical, clocks and the die area among them; release 1.0 (run F11 at a09a18a) did the same. The items
+below are the limits of what was checked, with their figures from run F13 (release 1.0's, run F11, where named).
 
 .. list-table::
    :header-rows: 1
@@ -589,27 +593,27 @@ electrical, clocks and the die area among them. The items below are the limits o
    * - Item
      - State
    * - Slack margins
-     - Met with little room: setup +0.015 ns at the slow corner in func and mbist, 193 endpoints under 0.3 ns; hold
-       +0.054 ns at the fast corner.
+     - Met with little room: setup +0.045 ns at the slow corner in func and mbist, 170 endpoints under 0.3 ns; hold
+       +0.007 ns at the fast corner (F11: +0.015 ns, 193 endpoints, and +0.054 ns).
    * - RC corners
      - The slow and fast corners use the kit's nominal extraction rules with capacitance scaled by 1.12 and 0.88,
        an estimate of the RC spread rather than corner rules.
    * - Netlist against RTL
-     - Passes; 934 of 32,443 compare points rest on 20,000 random cycles rather than a proof, and the comparison
+     - Passes; 804 of 32,443 compare points rest on 20,000 random cycles rather than a proof, and the comparison
        holds scan_en at 0.
    * - Clock spread
-     - ``clk_core`` insertion spans 3.62 to 5.11 ns at the slow corner, partly skew that the ECO stage adds for setup
-       (3.62 to 4.71 ns before it); the scan chains are not reordered by tree branch, and hold repair placed about
-       8,200 delay cells in all, about 6,000 of them for the shift margin of 0.2 ns.
+     - ``clk_core`` insertion spans 3.61 to 4.92 ns at the slow corner, partly skew that the ECO stage adds for
+       setup; hold repair placed about 1,500 delay cells before routing.
+   * - Power
+     - Idle 14.72% of full load against the 15% limit, from zero-delay activity (glitch power left out).
    * - Timed simulation
-     - Scan and MBIST with SDF delays at slow and fast pass, but Icarus makes no setup or hold checks, and the
-       typical corner was not simulated.
+     - Scan and MBIST with SDF delays at slow and fast pass on run F13, but Icarus makes no setup or hold checks, and the typical corner was not simulated.
    * - Mutants
-     - 26 of 30 caught, at the bar; the four survivors change nothing that the pins can observe (run record Mutant
-       survivors, Remaining survivors).
+     - 26 of 30 caught, at the bar, on the same RTL and bench as release 1.0; the four survivors change nothing that
+       the pins can observe (run record Mutant survivors, Remaining survivors).
    * - Size
-     - 128,210 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
-       rather than the 2.77 mm of the plan (run F11).
+     - 112,880 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+       rather than the 2.77 mm of the plan.
 
-The report port meets its budget on run F11 (+0.798 ns setup at the slow corner, +7.645 ns hold at fast), and no
-SRAM pin breaks its slew limit.
+The report port meets its budget on run F13 (+0.825 ns setup at the slow corner, +7.660 ns hold at fast; F11: +0.798
+and +7.645 ns), and no SRAM pin breaks its slew limit (sign-off electrical 28 of 28).

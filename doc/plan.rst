@@ -1166,10 +1166,45 @@ command's default for power. The full-load power at the slow corner is reported 
 either budget.
 
 
-As built (run F11)
-==================
+As built, release 1.1 (run F13)
+===============================
 
-Run F11 is the database of the whole sign-off run of record (README, runs/signoff_f11.rst): the stages up to
+Run F13 is the database of release 1.1 (README, runs/release_1_1.rst): ``make signoff`` of d399b92 from an empty
+build folder at 12 threads up to routing, the ECO stage of c85bbc2 and the tidy stage, finish and GDS of cb584a8
+in the same folder. The figures below come from its database and its reports, and were measured by the named
+script. Release 1.0's figures follow in the next section.
+
+Floorplan
+   The die and core of release 1.0. Utilization is 53.0% of the core (53.02%: 112,880 cells, 1,642,549 um2 with the
+   tree, hold, repair, ECO and tidy cells; scripts/clock_report.tcl), against the 53% target. Tie cells are shared,
+   one for every eight tied pins in each 40 um square (1,986 cells against 8,999 one a pin).
+
+Clock structure
+   clk_core enters at its pad and feeds the root clock gates at the top of the register tree. The tree has
+   sg13g2_buf_4 leaves of at most eight sinks within 60 um, sg13g2_buf_8 levels and a sg13g2_buf_16 root, with no
+   dummy loads. The tree stage balances the gated branches with delay cells; the tidy stage moved those of 111 of
+   the 112 gates behind their gates, so that they stop with the gates (the last stays in front, since its enable
+   has 0.033 ns of setup slack). At the slow corner the flops' insertion is 3.61 to 4.92 ns (mean 3.96, spread
+   1.31 ns; 1.79 to 2.47 ns at fast), win_clk 2.25 to 2.60 ns, ring_clk 2.19 to 2.58 ns and clk_rpt 5.86 to
+   5.89 ns (scripts/clock_report.tcl). The scan chains start at the core flop nearest their scan-in pads. Hold
+   repair placed 1,189 cells for func, 264 for the report crossings and 61 for shift before routing; the ECO stage
+   added 63 driver buffers, 34 clock-slew buffers and one skew chain.
+
+Power grid
+   As release 1.0, and each core supply pad is strapped to its own ring (runs/supply_straps.rst); sign-off's feed
+   points stand where the straps land. At 1.25 times full load the static drop is 0.28% on VDD and 0.25% on VSS at
+   those feed points, and 0.28% and 0.26% fed at the bond pads, where each pad carries 2.96 to 11.05 mA at full
+   load (checks/power on run F13).
+
+Power
+   Full load 56.74 mW at the typical corner (standard cells 37.04 mW, 15.46 of it the clock network), idle 14.72%
+   and one anchor 37.11% of full load (checks/power on run F13, zero-delay activity).
+
+
+As built, release 1.0 (run F11)
+===============================
+
+Run F11 is the database of release 1.0's sign-off run of record (README, runs/signoff_f11.rst): the stages up to
 routing of run F10, a clean build of fb2042d, and the ECO stage, finish and GDS of a09a18a. The figures below come
 from its database and its reports, and were measured by the named script.
 

@@ -297,14 +297,14 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 1.628
      - release_1_1.rst
    * - F13
-     - d399b92 up to routing, make signoff from an empty build folder, 12 threads; ECO stage onward at c85bbc2 in the same folder
-     - ECO stage (one round), finish, GDS; whole sign-off with --record stopped with the session: 25 items passed, routing failed (one TopMetal1 spacing), lvs, drc and goals not ended
-     - +0.033 (own session on the final database, func and mbist, slow; sign-off slack passes 57 of 57)
+     - d399b92 up to routing (make signoff from an empty build folder, 12 threads); ECO stage at c85bbc2; tidy stage, finish, GDS and the sign-off of record at cb584a8, in the same folder
+     - tidy stage, finish, GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed (a first sign-off before the tidy stage failed routing on one TopMetal1 spacing and was stopped before lvs, drc and goals ended)
+     - +0.045 (sign-off, func and mbist, slow)
      - 0
-     - +0.020 (ECO stage's after figures, shift fast)
+     - +0.007 (sign-off, every mode, fast)
      - 0
-     - 0 router violations; antenna passes at sign-off; DRC and LVS not ended
-     - 112,878
+     - 0 router violations; sign-off routing 6 of 6; sign-off DRC 3 of 3 and LVS 25 of 25
+     - 112,880
      - 1.643
      - release_1_1.rst (run F13); picture layout_f13.png
    * - T2
@@ -320,7 +320,9 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - release_1_1.rst
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
-(runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of the database of record),
+(runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of release 1.0's database),
+release_1_1.rst (release 1.1's flow changes, trials T1 to T3, run F13, its tidy stage, the sign-off of record,
+checks, power, IR, pad currents, timed simulations and views),
 signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
 (full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps and the cause of the earlier factor of 12,
 F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
@@ -331,4 +333,5 @@ widths, feed points, IR and pad currents before and after, and the current-densi
 area_by_class.rst (standard-cell area by class on run A0, main's flow of c9d7d94 to global route, and trials A1 to
 A4 on what could take the area above 53% out).
 
-runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F11, at a09a18a) and committed as written.
+runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F13, at cb584a8; release 1.0's
+figures of run F11 are quoted in signoff_f11.rst) and committed as written.

@@ -1,16 +1,16 @@
 name,figure,value
 cirt,bench_latency_cycles,194
 cirt,bench_update_cycles,72
-cirt,cell_area_um2,1.88539e+06
+cirt,cell_area_um2,1.64255e+06
 cirt,core_area_um2,6.10515e+06
 cirt,die_area_um2,1.02184e+07
 cirt,excepted_endpoints,944
 cirt,exceptions,16
-cirt,hold_slack_ns,0.054347
+cirt,hold_slack_ns,0.006626
 cirt,max_delays_ns,8.68
 cirt,period_ns,8.68
-cirt,power_mw,73.4644
-cirt,setup_slack_ns,0.014595
+cirt,power_mw,60.1248
+cirt,setup_slack_ns,0.045086
 cirt,synth_cells,87715
-cirt,timed_endpoints,67751
-cirt,wire_length_um,7.19795e+06
+cirt,timed_endpoints,67748
+cirt,wire_length_um,6.76268e+06

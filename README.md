@@ -6,44 +6,70 @@ stored reference for its tag and anchor, merges it into that reference, updates 
 clock-offset filter and reports arrival time and quality on an 8-bit port. It is built in IHP SG13G2 at
 115.2 MHz as one flat level, `cirt_chip`: 55 pads around a core with eleven SRAM macros.
 
-![Routed layout of run F11: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout.png)
+![Routed layout of run F13, release 1.1: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout_f13.png)
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
-| 1.1 | in progress: stages up to routing of d399b92, the ECO stage onward of c85bbc2 | F13 | not signed off: 25 sign-off items passed (rtl 7 of 7 among them); routing failed on one TopMetal1 spacing between two signal nets; lvs, drc and goals did not end before the session's runs were stopped |
+| 1.1 | cb584a8 (the flow whose stages built F13's database; records in the commits after it) | F13 | SIGNOFF PASS, 29 checks passed (runs/release_1_1.rst, Sign-off of record) |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
-the same commit where the repository's tags were fetched; a clone without tags builds it by the commit.
+the same commit where the repository's tags were fetched; a clone without tags builds it by the commit. Release 1.1
+is built the same way from cb584a8.
 
-## Release 1.1, in progress
+## Release 1.1 (run F13)
 
 Release 1.1 keeps the frozen RTL and the die of release 1.0 and changes the flow at the causes that release 1.0 and
 run F12 left open (runs/release_1_1.rst): scan chains start beside their scan-in pads, the ECO stage keeps clock
 skew off port registers and mends their setup on the data path, tie cells are shared, the clock tree is built
-from smaller buffers, and each core supply pad is strapped to its own ring. Run F13 is `make signoff` of d399b92
-from an empty build folder at 12 threads, continued from its ECO stage in the same build folder at c85bbc2 after
-that stage had aborted inside the timer (runs/release_1_1.rst). The figures below are from its finished database
-and the sign-off items that ended, against F11 or F12's flow.
+from smaller buffers, each core supply pad is strapped to its own ring, and a tidy stage after the ECO stage moves
+the clock gates' balancing delay cells behind the gates and routes again the nets of any rule marker between
+signal nets.
 
-![Routed layout of run F13, drawn by scripts/picture.py from its final database](runs/layout_f13.png)
+Run F13 is one build folder: `make signoff` of d399b92 from an empty folder at 12 threads, whose ECO stage aborted
+inside the timer; the same folder's ECO stage at c85bbc2; its first sign-off, which failed routing on one TopMetal1
+spacing and was stopped with the session before lvs, drc and goals ended; then the tidy stage, finish, GDS, the whole
+`signoff run --record` (12 jobs) and `make current-density` at cb584a8, with `make checks` (3 threads, the power
+check at 2) run beside the sign-off. Every stage's input digest up to the route stage is the same at cb584a8 as at
+d399b92, and the ECO stage's at c85bbc2, so `make` at cb584a8 found only the tidy stage and its successors to run:
+the database is the one that cb584a8's flow builds at 12 threads. That whole rebuild from an empty folder was not
+run. Every figure below is F13's at cb584a8 unless it names another run; release 1.0's figures (F11) stand beside
+them.
 
-| Item | Before (F11, or F12's flow where named) | Release 1.1 (F13, so far) |
+| Target (Statement of Work) | Release 1.1 (F13, cb584a8) | Release 1.0 (F11, a09a18a) |
 |---|---|---|
-| Core utilization (cells and macros over the core) | 57.0% (F12: 55.1%) | 53.0%, 112,878 cells of 1,642,538 um2 (53.02%, 1,015 um2 above 53%) |
-| Tie cells | 8,999 (65,340 um2, F12's flow at global route) | 1,986 (14,414 um2) |
-| Clock tree cells | 153,043 um2, all tree buffers `sg13g2_buf_16` (F12's flow at global route) | 88,973 um2 (`sg13g2_buf_4` leaves, `sg13g2_buf_8` levels) |
-| Setup and hold | sign-off slack passes; func and mbist at slow +0.015 ns, 193 endpoints under 0.3 ns | sign-off slack passes (57 of 57 items); func and mbist at slow +0.033 ns, 127 endpoints under 0.3 ns, hold at slow +0.060 ns (own session on sign-off's extraction); the ECO stage's after figures: no endpoint below 0 ns in any mode at either corner, worst hold +0.020 ns (shift, fast) |
-| clk_core insertion at slow, final | 3.620 to 5.113 ns (F12: 3.467 to 5.201 ns) | 3.692 to 4.907 ns, mean 4.010 ns; sign-off clocks passes 27 of 27 (port skew and clock-pin slew) |
-| Supply pads strapped to the ring | none; on F12's flow (run S2's record, estimate) the north and south VDD pads carry 2.16 and 0.07 mA | every pad (estimates on the placed database of run S2: 7.43 and 8.64 mA) |
-| Full-load power, typical (checks/power) | 71.25 mW, cells 51.56 of which clock network 29.19; 58.29 mW at slow | 57.67 mW, cells 37.97 of which clock network 16.39; 47.61 mW at slow |
-| Idle standard-cell power at most 15% of full load | 12.84% | **17.53%, fails**: idle stays at 6.66 mW (5.61 mW of it the ungated levels of the tree) while full load fell |
-| One anchor at most 40% of full load | 35.91% | 38.80% |
-| Static IR at 1.25 times full load, sign-off's feed points / bond pads | VDD 0.39% / 0.51%, VSS 0.35% / 0.40% | VDD 0.31% / 0.31%, VSS 0.24% / 0.26%; sign-off ir passes 2 of 2 |
-| Supply current density at 1.25 times full load | not checked | passes on sign-off's currents; highest use 15.5% (Metal1 follow-pins), pad straps 1.2% |
-| Routing | sign-off routing 6 of 6 | **fails 5 of 6**: one TopMetal1 spacing between net32631 and net36019 at (819.25, 690.90) um |
+| Sign-off | SIGNOFF PASS, 29 checks passed, none failed, in func, shift and mbist; signoff/pending is empty | SIGNOFF PASS, 29 checks |
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | met: setup +0.045 ns in func and mbist at slow (sign-off slack 57 of 57; `u_core.scan_tail_q[2]/D` from `win_data[2]`), +0.715 typical, +0.573 fast; 170 endpoints under 0.3 ns at slow | +0.015 ns; 193 endpoints under 0.3 ns |
+| Hold at every corner | met: worst +0.0066 ns (every mode, fast, `u_sequencer.quality_write_q[0]/D` from `u_correlator.done_q[5]`), +0.038 ns at slow, +0.032 ns at typical. Open: the fast margin is thin (runs/release_1_1.rst, Tidy stage) | +0.054 ns fast, +0.112 ns slow |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | met: report port +0.825 ns setup at slow (`rpt_data[0]`), +7.660 ns hold at fast; input hold +0.332 ns (`win_valid`, slow); `ring_dout` hold +2.663 ns (fast); port budgets, sdc and constrained pass | report +0.798 ns, +7.645 ns; input hold +0.112 ns; ring +2.627 ns |
+| Modes func, shift (25 MHz), mbist | one SDC each, all three timed at slow, typical and fast in sign-off | the same |
+| Slew, capacitance and fanout within Liberty's and the SDC's limits | met: sign-off electrical 28 of 28 | 28 of 28 |
+| Die outline of RTL freeze, at most 10,220,000 um2 | met: the die of release 1.0, 3,195.36 x 3,197.88 um, 10,218,378 um2 (sign-off goals 3 of 3) | met, 3 of 3 |
+| Core utilization 53% | 53.0% (53.02%: 112,880 cells, 1,642,549 um2, 1,026 um2 above 53%; scripts/clock_report.tcl) | 57.0% |
+| About 32,000 placed instances (estimate) | 112,880 cells routed; the datapath at one update per 72 cycles needs far more than the estimate | 128,210 |
+| Throughput: one update per 72 cycles; latency at most 200 core cycles | 72 cycles and 194 cycles (bench capacity and latency runs, sign-off bench and goals) | 72 and 194 cycles |
+| Full-load power | 56.74 mW at typical: standard cells 37.04 (15.46 of it clock network), SRAMs 8.54, pads 11.17; 46.86 mW at slow (checks/power; workload activity on the final netlist, zero-delay); sign-off power passes, 60.12 mW from its own simulation | 71.25 mW: cells 51.56 (clock 29.19); 58.29 mW at slow; sign-off 73.46 mW |
+| Idle standard-cell power at most 15% of full load | met: 14.72% (5.45 of 37.04 mW), by 0.28 of a point | 12.84% |
+| One anchor at most 40% of full-load core power | met: 37.11% | 35.91% |
+| Static IR drop within 2% per rail at 1.25 times full load | VDD 0.28%, VSS 0.25% at sign-off's feed points, 0.28% and 0.26% fed at the bond pads (checks/power); sign-off ir 2 of 2 | VDD 0.39% / 0.51%, VSS 0.35% / 0.40% |
+| Supply pads strapped to the ring | every core supply pad; each pad's current at full load 2.96 to 11.05 mA (north and south VDD 4.77 and 7.78 mA, against 2.16 and 0.07 mA estimated before the straps) | no straps |
+| Supply current density at 1.25 times full load | passes on sign-off's per-segment currents (`make current-density`): highest use 15.3% (VSS Metal1 follow-pins), ring 4.2%, pad straps 1.2% | not checked |
+| At least 90% of flops behind clock gates | 97.11% (9,405 of 9,685 flops, checks/clock_gating) | 97.11% |
+| Scan: eight chains, win_data to rpt_data | 8 chains of 1,208 or 1,209 flops shift a pattern unchanged (zero delay, checks/scan); with SDF delays at slow and at fast the same (checks/sdf and checks/scan: rpt_data 8.04 to 9.46 ns after clk_core at slow, 3.19 to 3.97 ns at fast) | the same, and with SDF delays at slow and fast |
+| MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay, checks/mbist); with SDF delays at slow and fast, all three groups, stuck bits on memories 0, 2, 9 and 10, each flags its memory alone | the same, and with SDF delays |
+| No control output unknown after reset | passes on the final netlist (checks/fourstate) | passes |
+| Clock insertion delay, slow corner | clk_core 3.614 to 4.920 ns (mean 3.960, spread 1.306 ns), win_clk 2.252 to 2.602, ring_clk 2.189 to 2.575, clk_rpt 5.862 to 5.888 ns; at fast clk_core 1.787 to 2.473 ns (scripts/clock_report.tcl) | clk_core 3.620 to 5.113 ns (spread 1.493) |
+| Clock-pin slew at most 150 ps at typical | met: sign-off clocks 27 of 27 | 27 of 27 |
+| DRC and LVS clean, GDS with seal ring and fill | met: DRC passes (3 of 3: the kit's decks, density rules included, report nothing outside the black boxes; 756 markers where a bond pad meets its I/O cell are not counted, as in release 1.0) and LVS passes (25 of 25); antenna, grid, macros and routing (6 of 6) pass | DRC 3 of 3, LVS 25 of 25 |
+| Netlist matches the RTL | met: rtl 7 of 7 (804 of 32,443 compare points rest on 20,000 random cycles, not a proof); equiv 6 of 6 (scan_en = 0) | rtl 7 of 7 (934 points on random cycles) |
+| Mutants caught at least 26 of 30 | met: 26 of 30, at the bar (sign-off mutants 2 of 2; survivors 17, 19, 20 and 29, as in release 1.0, which no test at the pins reaches, runs/mutants.rst) | 26 of 30 |
+| Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS (built and read back, not committed); the Liberty views carry no arcs for the report port's data outputs | VIEWS PASS |
+| Coverage at 90% of lines and branches | passes (3 of 3) | passes |
 
-## Targets of release 1.0 (run F11)
+Closed for release 1.1: every item of the sign-off command (signoff/pending is empty) and every target marked met above, the core utilization of 53% and the idle share among them.
+Open: the fast-corner hold margin (+0.007 ns, which the tidy stage's moves took from +0.020 ns), the idle share's margin (0.28 of a point), the instance count (112,880 against the plan's estimate of about 32,000), and the whole rebuild of cb584a8 from an empty build folder, which was not run (F13's stages up to routing come from d399b92, whose stage inputs cb584a8 leaves unchanged). The run records are under `runs/`.
+
+## Release 1.0 (run F11)
 
 Release 1.0 is run F11, signed off: its whole `signoff run --record` in the modes func, shift and mbist ended in
 **SIGNOFF PASS** (29 checks passed, none failed; runs/signoff_f11.rst), and the project's checks pass. The RTL is
@@ -93,11 +119,10 @@ are in release 1.1's flow.
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
 Closed for release 1.0: every item of the sign-off command (signoff/pending is empty) and every target marked met
-above. Open: the core utilization (57.0% on F11 against the planned 53%; 53.02% on F13, whose sign-off has not ended), the instance count (128,210 against the plan's
-estimate of about 32,000), the clock spread (F11's 1.49 ns; 1.22 ns on F13, 0.86 ns on its hold stage) and release 1.1 itself,
-which is not signed off: F13's sign-off failed routing on one TopMetal1 spacing, the project's power check fails
-the idle share (17.53% against 15%) since the smaller tree cut full-load power but not the ungated tree's idle power,
-and lvs, drc and goals did not end. The run records are under `runs/`.
+above. Open in release 1.0 and taken up by release 1.1: the core utilization (57.0% against the planned 53%), the
+clock network's share of full-load power, and the supply pads' path to the core ring. The instance count (128,210
+against the plan's estimate of about 32,000) stays above the estimate in both releases. The run records are under
+`runs/`.
 
 ## Tools
 
@@ -115,8 +140,8 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `tests/cases/` | bench vectors written by the model |
 | `tb/` | the self-checking chip testbench |
 | `sdc/` | constraints for the modes `func`, `shift` and `mbist` |
-| `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, ECO |
-| `scripts/` | floorplan and scan check, clock report, area by class, supply current density, pictures, power feed points; probes of the clock spread, scan order and hold cells (runs/clock_and_hold_cells.rst) and of clock-pin slew (runs/signoff_f11.rst), `*_probe.tcl`, figures only, no verdict |
+| `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, ECO, tidy |
+| `scripts/` | floorplan and scan check, clock report, area by class, clock power by kind of cell, supply current density, pictures, power feed points; probes of the clock spread, scan order and hold cells (runs/clock_and_hold_cells.rst) and of clock-pin slew (runs/signoff_f11.rst), `*_probe.tcl`, figures only, no verdict |
 | `checks/` | the project's own measurements: four-state reset, scan shift, MBIST, clock-gated share, power |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and run records |
@@ -125,15 +150,17 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, vector check, the current-density check on its cases, sign-off design, bench, mutants and coverage, synthesis and the flow through placement, early sign-off, floorplan and scan check, area by class on the placed database, four-state simulation |
+| `bash .ci/run` | the test command: model tests, vector check, the current-density and pad-current checks on their cases, sign-off design, bench, mutants and coverage, synthesis and the flow through placement, early sign-off, floorplan and scan check, area by class on the placed database, four-state simulation |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
 | `make eco` | the ECO stage on the routed database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
+| `make tidy` | the tidy stage on the ECO stage's database: each clock gate's balancing delay cells move behind the gate where its enables keep 0.3 ns of setup slack in every mode; the router's rule check over the whole die, with the nets of each marker between signal nets routed again; then every mode at both corners on a fresh extraction |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
 | `make area` | standard-cell area by class (flops, clock gates, clock tree, hold, repair, ECO, tie, antenna, logic by unit) of one stage database, `AREA_STAGE=3_place` by default |
 | `make current-density` | current density of the supply grid at 1.25 times full load on sign-off's per-segment currents and the final DEF, against the kit's DC limits (run by `make signoff` after sign-off) |
 | `make current-density-cases` | the current-density check on its test cases: one passes, four must fail |
+| `make pad-current-cases` | the pad-current sum of checks/power on its test cases: one passes, three must fail |
 | `make views` | hand-off views of the finished database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode), read back against the netlist's ports |
 | `python3 model/make_cases.py` | writes the bench vectors |
 | `bash checks/fourstate/run.sh [netlist]` | four-state reset simulation in Icarus |
@@ -141,7 +168,8 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `bash checks/scan/run.sh netlist` | scan shift through every chain; `SCAN_SDF=file` with delays |
 | `bash checks/sdf/run.sh database folder` | SDF of each mode at the slow and fast corners, for the timed scan and MBIST runs (`MBIST_SDF=file`) |
 | `bash checks/clock_gating/run.sh netlist` | share of flops behind clock gates |
-| `bash checks/power/run.sh [netlist] [database]` | idle and one-anchor power against full load, IR maps |
+| `bash checks/power/run.sh [netlist] [database]` | idle and one-anchor power against full load, IR maps, each supply pad's current |
+| `openroad -exit -no_init scripts/clock_power_cells.tcl` | clock-network power by kind of cell from one of checks/power's activity files (`CHECK_DB`, `POWER_SPEF`, `POWER_SAIF`), figures only |
 
 `build/` is local and never committed. Each flow stage restarts only when the content of its inputs changes.
 
@@ -164,3 +192,4 @@ Each was seen to fail once on a bad input, as listed. They measure only what the
 | `model/test_model.py` | each test with a perturbed expected value |
 | `scripts/area_by_class.tcl` | no database named, a text file as the database, and a placed database with one buffer of an unknown name added (tests/area_by_class.sh) |
 | `scripts/current_density.py` | a segment over its limit, an unparsed line, a missing VSS file and a DEF without SPECIALNETS (tests/cases/current_density) |
+| `checks/power/pad_currents.py` | pads whose currents fall short of the rail's, an unparsed current, and a bond pad that no segment leaves (tests/cases/pad_currents) |
