@@ -452,6 +452,10 @@ class Writer:
         self.locked = False
         self.words = None
         self.dropping = False
+        # a window framed by the history rule, and each window locked after it until a word follows a gap,
+        # is unproven; when complete it is held until the next word or a gap shows its phase
+        self.unproven = False
+        self.held = None
 
     def abandon(self):
         self.words = None
@@ -462,11 +466,27 @@ class Writer:
         if self.words is not None and not self.dropping:
             self.dropping = True
             self.drops += 1
+        if self.held is not None:
+            self.held = None
+            self.drops += 1
+
+    def gap(self):
+        # returns the held window, committed, or None
+        words = self.held
+        self.held = None
+        if words is not None:
+            self.commits += 1
+        return words
 
     def feed(self, word, after_gap, pool_full, engine_in_reset):
         # returns the committed window's words or None
         sync_earlier = self.history[0]
         self.history.append(word == SYNC)
+        committed = None
+        if self.held is not None:
+            if word == SYNC or after_gap:
+                committed = self.gap()
+            self.held = None
         if self.words is not None and after_gap:
             self.sync_errors += 1
             self.abandon()
@@ -480,21 +500,25 @@ class Writer:
             self.dropping = False
             if dropping:
                 return None
+            if self.unproven:
+                self.held = words
+                return None
             self.commits += 1
             return words
         if self.locked:
             if word != SYNC:
                 self.sync_errors += 1
                 self.locked = False
-                return None
+                return committed
         elif not (word == SYNC and (after_gap or sync_earlier)):
-            return None
+            return committed
+        self.unproven = not after_gap and (not self.locked or self.unproven)
         self.locked = True
         self.words = [word]
         self.dropping = engine_in_reset or pool_full
         if self.dropping:
             self.drops += 1
-        return None
+        return committed
 
 
 # whole chip without timing
@@ -531,17 +555,20 @@ class Chip:
     def idle(self, cycles=1):
         if cycles > 0:
             self.last_valid = False
+            self.commit(self.writer.gap())
+
+    def commit(self, words):
+        if words is not None:
+            self.pool.append((Window.from_words(words), self.slot))
+            self.slot = (self.slot + 1) % POOL_SLOTS
+            self.run()
 
     def send(self, word):
         after_gap = not self.last_valid
         self.last_valid = True
         if self.port_reset or self.in_reset:
             return
-        words = self.writer.feed(word, after_gap, len(self.pool) >= POOL_SLOTS, self.engine_reset)
-        if words is not None:
-            self.pool.append((Window.from_words(words), self.slot))
-            self.slot = (self.slot + 1) % POOL_SLOTS
-            self.run()
+        self.commit(self.writer.feed(word, after_gap, len(self.pool) >= POOL_SLOTS, self.engine_reset))
 
     def send_window(self, window):
         for word in window.words():

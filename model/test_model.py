@@ -293,6 +293,9 @@ class Framing(unittest.TestCase):
         for word in words[60:]:
             chip.send(word)
         chip.send_window(window(tag=8))
+        # window 8 was framed by the history rule, so it waits for a gap or the next word
+        self.assertEqual(self.committed(chip), [(7, 0)])
+        chip.idle()
         self.assertEqual(self.committed(chip), [(7, 0), (8, 0)])
         self.assertEqual(chip.read_register(model.REGISTER_SYNC_ERRORS), 2)
 
@@ -308,8 +311,63 @@ class Framing(unittest.TestCase):
         chip.send_window(window(tag=11))
         chip.send_window(window(tag=12))
         chip.send_window(window(tag=13))
+        chip.idle()
         self.assertEqual(self.committed(chip), [(1, 0), (12, 0), (13, 0)])
         self.assertEqual(chip.read_register(model.REGISTER_SYNC_ERRORS), 1)
+
+    def test_false_phase_after_reset_without_gaps(self):
+        # windows 1 to 5 back to back; windows 1 and 2 carry the sync code at word 8 + 3p, window 3 does
+        # not; the reset lands just after window 1's sync word
+        for reset in ("rst_n", "port_reset"):
+            for p in (2, 17, 30):
+                chip = model.Chip()
+                chip.idle()
+                chip.send_window(window(tag=20))
+                sent = [window(tag=20 + k) for k in range(1, 6)]
+                for w in sent[:2]:
+                    w.overrides[8 + 3 * p] = SYNC
+                words = sent[0].words()
+                chip.send(words[0])
+                if reset == "rst_n":
+                    chip.rst_n(True)
+                    chip.rst_n(False)
+                else:
+                    chip.control(model.CONTROL_ENGINE_ENABLE | model.CONTROL_PORT_RESET)
+                    chip.control(model.CONTROL_ENGINE_ENABLE)
+                for word in words[3:]:
+                    chip.send(word)
+                for w in sent[1:]:
+                    chip.send_window(w)
+                chip.send_window(window(tag=26))
+                chip.idle()
+                # the false window from window 2's word 8 + 3p is discarded at window 3's word 8 + 3p, whose
+                # framing error counts 1; window 4 is framed by the history rule and window 5 locked after it
+                self.assertEqual(self.committed(chip), [(20, 0), (24, 0), (25, 0), (26, 0)], (reset, p))
+                self.assertEqual(chip.read_register(model.REGISTER_SYNC_ERRORS), 1, (reset, p))
+
+    def test_repeated_sync_sample_locks_until_a_gap(self):
+        # every window carries the sync code at the same sample word: the false phase repeats and cannot be
+        # told from the true one until the sender leaves an idle cycle
+        chip = model.Chip()
+        chip.idle()
+        sent = [window(tag=k) for k in range(8)]
+        for w in sent:
+            w.overrides[20] = SYNC
+        words = sent[0].words()
+        chip.send(words[0])
+        chip.rst_n(True)
+        chip.rst_n(False)
+        for word in words[3:]:
+            chip.send(word)
+        for w in sent[1:6]:
+            chip.send_window(w)
+        self.assertEqual(chip.read_register(model.REGISTER_SYNC_ERRORS), 0)
+        self.assertEqual(chip.read_register(model.REGISTER_WINDOW_COUNT), 4)
+        chip.idle()
+        chip.send_window(sent[6])
+        chip.send_window(sent[7])
+        chip.idle()
+        self.assertEqual([tag for tag, _ in self.committed(chip)][-2:], [6, 7])
 
     def test_locked_needs_sync(self):
         chip = model.Chip()

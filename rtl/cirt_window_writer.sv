@@ -20,6 +20,10 @@ module cirt_window_writer (
 
   localparam logic [15:0] SYNC_WORD = 16'hA5C3;
   localparam logic [6:0] LAST_WORD = 7'd103;
+  // In traffic without gaps a word reaches the writer at most three core cycles after the one before it
+  // (1.5 cycles of win_clk, and up to two cycles of jitter from the pointer synchronizers), so three core
+  // cycles without a word mean that win_valid was low in a win_clk cycle and the next word follows a gap.
+  localparam logic [1:0] QUIET_LAST = 2'd2;
 
   typedef enum logic [1:0] {
     HUNTING,
@@ -41,6 +45,9 @@ module cirt_window_writer (
   logic        pending_buf_q;
   logic [8:0]  pending_addr_q;
   logic [63:0] pending_data_q;
+  logic        unproven_q;
+  logic        confirm_q;
+  logic [1:0]  quiet_q;
 
   logic [15:0] word;
   logic        after_gap;
@@ -60,6 +67,8 @@ module cirt_window_writer (
   logic [63:0] row_data;
   logic [5:0]  row_number;
   logic [3:0]  row_slot;
+  logic        confirm_bad;
+  logic        confirm_end;
 
   assign word = fifo_word[15:0];
   assign after_gap = fifo_word[16];
@@ -101,6 +110,35 @@ module cirt_window_writer (
       sync_history_q <= '0;
     end else if (take) begin
       sync_history_q <= {sync_history_q[102:0], is_sync};
+    end
+  end
+
+  // A window whose phase rests on the history rule, and each window locked after it until a word follows a
+  // gap, is unproven: its phase may be that of a sample word equal to the sync code. Its last row is held
+  // until the next word shows the phase. A sync code or a gap before that word, or three core cycles without
+  // a word, commit it; any other word discards it, and that word is the framing error of the locked check.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unproven_q <= 1'b0;
+    end else if (start) begin
+      unproven_q <= !after_gap && (framing_q == HUNTING || unproven_q);
+    end
+  end
+
+  assign confirm_bad = confirm_q && take && !is_sync && !after_gap;
+  assign confirm_end = confirm_q && (take || quiet_q == QUIET_LAST || engine_in_reset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirm_q <= 1'b0;
+      quiet_q <= 2'd0;
+    end else begin
+      if (row_done && index_next == LAST_WORD) begin
+        confirm_q <= unproven_q;
+      end else if (confirm_end) begin
+        confirm_q <= 1'b0;
+      end
+      quiet_q <= confirm_q && !confirm_end ? quiet_q + 2'd1 : 2'd0;
     end
   end
 
@@ -184,12 +222,12 @@ module cirt_window_writer (
       pending_buf_q <= row_slot[0];
       pending_addr_q <= {row_slot[3:1], row_number};
       pending_data_q <= row_data;
-    end else if (wr_en || engine_in_reset) begin
+    end else if (wr_en || engine_in_reset || confirm_bad) begin
       pending_q <= 1'b0;
     end
   end
 
-  assign wr_en = pending_q && phase_odd && !engine_in_reset;
+  assign wr_en = pending_q && phase_odd && !engine_in_reset && !confirm_q;
   assign wr_buf = pending_buf_q;
   assign wr_addr = pending_addr_q;
   assign wr_data = pending_data_q;
