@@ -177,17 +177,37 @@ The writer is either hunting, inside a window or locked between windows. It hunt
      - discarded, no count
    * - Inside a window, ``after_gap`` = 1 on words 1 to 103
      - framing error, SYNC_ERRORS counts 1, the window is abandoned, and the word is judged again as hunting
-   * - Word 103 of a window that is not dropped
+   * - Word 103 of a window that is not dropped, phase proven
      - the window is committed to the pool and WINDOW_COUNT counts 1, the writer is locked
+   * - Word 103 of a window that is not dropped, phase unproven
+     - the writer is locked and holds the window until the next word
+   * - Held window, the next word is the sync code or follows a gap, or three core cycles pass without a word
+     - the window is committed and WINDOW_COUNT counts 1
+   * - Held window, any other next word
+     - the window is discarded without a count, and the word is the locked case's framing error
 
-A sample word equal to the sync code therefore starts no window after a reset that landed inside a window, because
-the rest of that window follows without a gap and the history no longer holds its sync word. In traffic without
-gaps the first whole window after such a reset is not taken either, since its sync word has neither a gap nor an
-earlier sync word in the history, and framing returns with the window after it. A sender that leaves at least one
-idle cycle between windows is framed again at the first window after the reset.
+A window's phase is proven when the window starts after a gap, or is locked after a proven window. A window that
+the history rule starts, and every window locked after it until a word follows a gap, is unproven, because a sample
+word can equal the sync code. Three core cycles without a word show a gap on the port, since words without a gap
+reach the writer at most three core cycles apart. A held window therefore commits at most four core cycles later
+than a proven one.
 
-One case remains. A sender that breaks the protocol with a gap inside a window, directly before a sample word equal
-to the sync code, makes that word start a false window. Its report and its update of the entry and tag are wrong.
+After a reset that landed inside a window, a sample word equal to the sync code in the rest of that window starts
+no window, because the rest follows without a gap and the history no longer holds the window's sync word. In traffic
+without gaps the next whole window is not taken either, since its sync word has neither a gap nor an earlier sync
+code 104 words before it, and framing returns with the second whole window after the reset. Where the cut window
+and the next one both carry the sync code at the same sample word, that word of the next window starts a false
+window under the history rule. It ends one word before the same position in the following window and is held. When
+the word there is not the sync code, the false window is discarded, SYNC_ERRORS counts 1 and framing returns with
+the third whole window after the reset. No report comes from the false window.
+
+A false window is committed in two cases. A sender that breaks the protocol with a gap inside a window, directly
+before a sample word equal to the sync code, makes that word start one. After a reset in traffic without gaps, a
+sender that repeats the sync code at the same sample word of every window makes two phases that no framing rule
+can tell apart. The chip then stays locked to the false phase, commits a false window for each window sent and
+counts no framing error, until the sender leaves an idle cycle. The reports and the entry and tag updates of false
+windows are wrong. A sender that leaves at least one idle cycle between windows is framed at the first window after
+every reset.
 
 Drops
 -----

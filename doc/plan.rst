@@ -1139,10 +1139,13 @@ sides and to the macro orientations.
 Power
 =====
 
-The core grid uses Metal1 follow-pins, Metal5 horizontal straps, which also cross the macros to join their Metal4
-supply pins, TopMetal1 vertical and TopMetal2 horizontal straps, and a TopMetal1 and TopMetal2 core ring fed by the
-six VDD and six VSS pads. Signals route on Metal1 to TopMetal1. The macros block Metal1 to Metal4, so the current of
-the band and the channels reaches the grid only through the top layers.
+The core grid is built from Metal1 follow-pins, TopMetal1 vertical and TopMetal2 horizontal straps, and a TopMetal1
+and TopMetal2 core ring fed by the six VDD and six VSS pads. Metal5 straps stand over the macros only, where they
+cross the macros' Metal4 supply pins and join the TopMetal1 straps. The Statement of Work (Targets) names Metal5 in
+the core grid as well, and that target is not met: Metal1 and Metal5 both run horizontally, and Metal5 straps over
+the rows blocked the via stacks from the follow-pins to TopMetal1. The static drop is measured on the grid as built.
+Signals route on Metal1 to TopMetal1. The macros block Metal1 to Metal4, so the current of the band and the channels
+reaches the grid only through the top layers.
 
 The static drop must stay within 2% per rail at 1.25 times full load, which is 1.6% at the full-load workload that
 sign-off simulates. Full load is the port at line rate with every window updating an entry. The chip is one level,
