@@ -490,8 +490,63 @@ def plan_report_reset():
     return plan, []
 
 
+# reset, tap pair p, window count, first word of window 1 that rst_n holds off and first word of window 1 that
+# the port takes again; port_reset is set before window 0, and the bench's port takes words again between the
+# capture of the clearing write and its response, about words 7 to 39
+FALSE_PHASE_CASES = (
+    ("rst_n", 2, 5, 2, 4),
+    ("rst_n", 30, 7, 3, 6),
+    ("port_reset", 12, 5, None, 20),
+    ("port_reset", 30, 7, None, 20),
+)
+
+
+def false_phase_steps(plan, timing):
+    # windows back to back in each case; windows 1 and 2 carry the sync code at word 8 + 3p, window 3 does
+    # not; the reset takes window 1's sync word, and the port takes words again before word 8 + 3p (timing
+    # "early" and "late" move that to the first word after the reset and to word 8 + 3p itself); window 0 is
+    # optional after rst_n and lost in port_reset, windows 1 to 3 are lost, the rest reported
+    scene = plan.scene
+    steps = []
+    label = 0
+    for case, (reset, p, count, held, taken) in enumerate(FALSE_PHASE_CASES):
+        sample = 8 + 3 * p
+        if timing == "early":
+            taken = held + 1 if reset == "rst_n" else 1
+        elif timing == "late":
+            taken = sample
+        if reset == "port_reset":
+            steps.append(("control", ENABLE | PORT_RESET))
+        for index in range(count):
+            window = scene.window(16 + 2 * case + index // 4, index % 4, 1, 1, label=label)
+            label += 1
+            actions = {}
+            if index in (1, 2):
+                window.overrides[sample] = model.SYNC
+            if index == 1 and reset == "rst_n":
+                actions = {held: [("rst_n", True)], taken: [("rst_n", False)]}
+            if index == 1 and reset == "port_reset":
+                actions = {taken: [("control", ENABLE)]}
+            if index == 3 and window.words()[sample] == model.SYNC:
+                raise SystemExit("false_phase: window 3 of case %d holds the sync code at word %d" % (case, sample))
+            if index == 0:
+                fate = "optional" if reset == "rst_n" else "lost"
+            else:
+                fate = "lost" if index < 4 else "reported"
+            steps.append(("window", window, fate, actions))
+        steps.append(("idle", 400))
+    return steps
+
+
+def plan_false_phase():
+    plan = Plan("false_phase")
+    plan.steps = false_phase_steps(plan, None)
+    plan.count = len(plan.windows())
+    return plan, [false_phase_steps(plan, "early"), false_phase_steps(plan, "late")]
+
+
 PLANS = [plan_workload, plan_capacity, plan_latency, plan_blinks, plan_overflow, plan_ring, plan_mbist,
-         plan_anchor, plan_resets, plan_report_reset]
+         plan_anchor, plan_resets, plan_report_reset, plan_false_phase]
 
 
 def render(plan, reports):

@@ -230,7 +230,7 @@ class Cases(unittest.TestCase):
 
     def test_cases_are_current(self):
         files, _ = make_cases.build()
-        self.assertEqual(len(files), 21)
+        self.assertEqual(len(files), 23)
         for name, text in sorted(files.items()):
             with open(os.path.join(make_cases.CASES, name)) as handle:
                 self.assertEqual(handle.read(), text, name)

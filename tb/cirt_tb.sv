@@ -1124,6 +1124,103 @@ module cirt_tb;
     check_all_expected();
     check_counters(1, 1, 0, 0);
     check_final_status();
+    run_false_phase();
+  endtask
+
+  // a sample word equal to the sync code after rst_n or port_reset in gapless traffic
+  // the false window that window 2's word 8 + 3p starts is discarded at window 3's word 8 + 3p with one framing
+  // error, and window 4 is the first reported
+  task automatic run_false_phase();
+    int pairs [4] = '{2, 30, 12, 30};
+    int counts [4] = '{5, 7, 5, 7};
+    int held [4] = '{2, 3, 0, 0};
+    int spans [4] = '{0, 1, 0, 0};
+    int committed [4] = '{1, 3, 4, 7};
+    int sync_errors [4] = '{1, 1, 2, 3};
+    int lines;
+    int line;
+    int first;
+    int sample;
+    int responses;
+    int latency;
+    real capture;
+    load_windows("false_phase");
+    load_reports("false_phase");
+    lines = expected_total;
+    line = 0;
+    first = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      sample = 8 + 3 * pairs[c];
+      if (held[c] != 0) begin
+        // window 0's report is lost to the rst_n pulse
+        expected_optional[line] = 1'b1;
+        line += counts[c] - 3;
+        expected_total = line;
+
+        // rst_n low for 6.6 or 19.6 ns after word 1 or 2 of window 1, the port takes word 4 or 6 again
+        align_drive(1'b0);
+        idle_words(4, 1'b0);
+        for (int i = 0; i < WINDOW_WORDS; i++)
+          send_window_word(first, i);
+        for (int i = 0; i < held[c]; i++)
+          send_window_word(first + 1, i);
+        fork
+          begin
+            rst_n = 1'b0;
+            #((0.7 + spans[c]) * win_period - input_delay);
+            rst_n = 1'b1;
+            reset_release_time = $realtime;
+          end
+          for (int i = held[c]; i < WINDOW_WORDS; i++)
+            send_window_word(first + 1, i);
+        join
+        send_windows(first + 2, counts[c] - 2, 0);
+      end else begin
+        line += counts[c] - 4;
+        expected_total = line;
+
+        // window 1's sync word 6 to 7 win_clk cycles before the stage captures the clearing frame, whose response
+        // starts 3 or 4 ring_clk cycles later, before word 8 + 3p
+        ring_write(REG_CONTROL, ENABLE | PORT_RESET);
+        @(negedge ring_clk);
+        capture = $realtime + 42.5 * ring_period;
+        responses = ring_responses;
+        fork
+          ring_write(REG_CONTROL, ENABLE);
+          begin
+            #(capture - (WINDOW_WORDS + 8) * win_period - $realtime);
+            align_drive(1'b0);
+            for (int i = 0; i < WINDOW_WORDS; i++)
+              send_window_word(first, i);
+            for (int i = 0; i < WINDOW_WORDS; i++) begin
+              if (i == sample && ring_responses == responses)
+                fail($sformatf("false phase: the response to the clearing write starts after word %0d of window %0d", sample, first + 1));
+              send_window_word(first + 1, i);
+            end
+            send_windows(first + 2, counts[c] - 2, 0);
+          end
+        join
+      end
+
+      wait_expected(line - 1, 10.0);
+
+      // latency of window 4 framed by the history rule, with an idle line after it
+      if (counts[c] == 5 && received_total > 0 && received_reports[received_total - 1] === expected_reports[line - 1][63:0]) begin
+        latency = cycles_between(window_end[first + 4], report_start[received_total - 1]);
+        $display("latency of a window framed by the history rule, case %0d: %0d core cycles", c, latency);
+        if (latency > 200)
+          fail($sformatf("latency %0d core cycles of window %0d, limit 200", latency, first + 4));
+      end
+      check_all_expected();
+      check_register("WINDOW_COUNT", REG_WINDOWS, 32'hFFFF_FFFF, committed[c]);
+      check_register("DROP_COUNT", REG_DROPS, 32'hFFFF_FFFF, 32'd0);
+      check_register("SYNC_ERRORS", REG_SYNC_ERRORS, 32'hFFFF_FFFF, sync_errors[c]);
+      first += counts[c];
+    end
+    if (line != lines || first != window_total)
+      fail($sformatf("false_phase vectors hold %0d windows and %0d reports, the cases take %0d and %0d", window_total, lines, first, line));
+    check_final_status();
   endtask
 
   // engine_reset swept over the byte positions of a report
