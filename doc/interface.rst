@@ -287,8 +287,8 @@ unlisted address is acknowledged the same way and has no effect. ``ring_dout`` i
 host sees only responses.
 
 After each frame the host keeps ``ring_din`` low for 64 ``ring_clk`` cycles. The response starts within the first
-23 of them, so it is complete within the 64, and the stage ignores start bits while the response is shifting out.
-The response to a write that changes ``port_reset`` needs ``win_clk`` to run.
+23 of them, so it is complete within the 64. The response to a write that changes ``port_reset`` needs ``win_clk``
+to run.
 
 The core acknowledges a CONTROL write only after its effect is complete, and a MEM_CMD write only after the memory
 access. The start bit of the response on ``ring_dout`` therefore marks the completion of the write, and the next
@@ -631,7 +631,8 @@ Requests that meet
    * - Counter read in the cycle of an increment
      - either value, the order is free
    * - A frame sent within 64 cycles of the previous one
-     - protocol violation, the frame may be served or lost
+     - protocol violation, the frame may be lost, served, or taken from a later bit as another access, which can
+       write any register
    * - CONTROL write of ``port_reset`` with ``win_clk`` stopped
      - no response until ``win_clk`` runs, and the ring stage stays busy until then
 
