@@ -212,10 +212,11 @@ every reset.
 Drops
 -----
 
-At the first word of a window the pool must have a free slot. Otherwise the whole window is dropped, DROP_COUNT
-counts 1 and the writer stays locked. While ``engine_reset`` is set, and for every window whose sync word was
-accepted before ``engine_reset`` was released, the writer discards the window in the same way and counts it in
-DROP_COUNT. A dropped or discarded window writes nothing into the buffers and produces no report.
+At word 4 of a window, its fifth word, the pool must have a free slot. Otherwise the whole window is dropped,
+DROP_COUNT counts 1 and the writer stays locked. While ``engine_reset`` is set, and for every window whose sync word
+was accepted before ``engine_reset`` was released, the writer discards the window in the same way and counts it in
+DROP_COUNT. A window that ends before word 4 is not counted, also when ``engine_reset`` discards it. A dropped window
+writes nothing into the buffers, and no dropped or discarded window produces a report.
 
 
 Report port

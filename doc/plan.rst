@@ -376,11 +376,12 @@ has the same entry, since 136 − 80 = 56 is 8 modulo 16 and W is below 56.
 Pool
 ----
 
-The sequencer owns the pool's write pointer, read pointer and count. At the first word of a window the writer
-checks that the pool is not full and writes the window into slot ``wp``. After the last tap row it pulses
-``wr_commit``, and the sequencer advances ``wp`` and the count. The sequencer frees a slot, advancing ``rp``,
-when the merge of its window has finished its buffer reads. A dropped, discarded or abandoned window writes no commit, so the
-next window takes the same slot and the alternation of buffers holds.
+The sequencer owns the pool's write pointer, read pointer and count. At word 4 of a window, its fifth word, the
+writer checks that the pool is not full, counts a dropped window there, and otherwise writes the window into slot
+``wp``. A window that ends before word 4 is not counted, also when ``engine_reset`` discards it. After the last tap
+row it pulses ``wr_commit``, and the sequencer advances ``wp`` and the count. The sequencer frees a slot, advancing
+``rp``, when the merge of its window has finished its buffer reads. A dropped, discarded or abandoned window writes
+no commit, so the next window takes the same slot and the alternation of buffers holds.
 
 Conflict check
 --------------
@@ -782,7 +783,7 @@ Pause and overflow
 no further window starts its prediction. Windows keep arriving into the pool while the engine is paused.
 ``STATUS.engine_idle`` reads 1 once the engine is paused and no window is between its prediction and its report.
 
-A window that finds the pool full at its first word is dropped whole and counted in DROP_COUNT, and the writer
+A window that finds the pool full at its word 4 is dropped whole and counted in DROP_COUNT, and the writer
 stays locked to the framing. The engine drains the pool faster than the port fills it, so at line rate the pool
 holds only a few windows, and it fills only while the engine is paused. A full pool covers a pause of 21.7 us at
 line rate.
