@@ -200,7 +200,7 @@ State memory
      - merger, masked write
    * -
      - [63:55]
-     - zero
+     - unused
      -
    * - 128 + 4t
      - [31:0], [63:32]
@@ -216,10 +216,11 @@ State memory
      - tracker update
    * - 128 + 4t + 3
      - [7:0], [15:8], [47:16], [63:48]
-     - T_last[39:32], blink_seq, PRED, zero
-     - T_last by the update, the rest by the prediction (masked)
+     - T_last[39:32], blink_seq, PRED, unused
+     - T_last by the update, blink_seq and PRED by the prediction (masked)
 
-Writes to the state memory that fill only part of a row use the bit mask.
+Writes to the state memory that fill only part of a row use the bit mask. The engine does not write the unused
+bits, which keep what the ring or MBIST left there.
 
 Valid flags
 -----------
