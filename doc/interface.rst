@@ -610,7 +610,10 @@ Requests that meet
    * - ``engine_enable`` cleared while windows are in flight or queued
      - passes in progress finish and report, queued windows wait in the pool
    * - Two windows of one blink (one tag, one sequence number)
-     - both are predicted from the tag's state before the blink, and their updates run in arrival order
+     - both are predicted from the tag's state before the blink, and their updates run in arrival order, unless a
+       window of another blink of the tag arrives between them. That window then replaces the stored blink, and the
+       later window of the blink is predicted as a new blink from the tag's state after both earlier updates (CIRT
+       Specification, Prediction)
    * - Two windows of one tag in different blinks
      - the later one is predicted only after every earlier update of the tag is written
    * - Two windows of one entry
