@@ -326,7 +326,7 @@ sampled on the rising edge of ``ring_clk``.
 
 After each frame the host keeps ``ring_din`` low for 64 ``ring_clk`` cycles. The response {1, write, addr, data}
 starts on ``ring_dout`` within the first 23 of them, start bit first, and carries the read data for a read and
-the written data for a write. ``ring_dout`` is low at all other times. One access therefore takes 105
+the frame's data for a write. ``ring_dout`` is low at all other times. One access therefore takes 105
 ``ring_clk`` cycles, 10.5 us at 10 MHz. For example, the write of 0x7 to CONTROL is the frame 41'h181_0000_0007.
 
 At the pins the host changes ``ring_din`` between 0 and 40 ns after a rising edge of ``ring_clk``. ``ring_dout``

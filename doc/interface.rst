@@ -134,13 +134,13 @@ only between windows. The port has no flow control, and line rate is one word pe
    * - 3
      - anchor in bits [1:0], upper bits ignored
    * - 4
-     - timestamp[39:32] in bits [7:0]
+     - timestamp[39:32] in bits [7:0], upper bits ignored
    * - 5
      - timestamp[31:16]
    * - 6
      - timestamp[15:0]
    * - 7
-     - blink sequence number in bits [7:0]
+     - blink sequence number in bits [7:0], upper bits ignored
    * - 8 + 3p, 9 + 3p, 10 + 3p
      - tap pair p (0 to 31) as the 48-bit value {I[2p], Q[2p], I[2p+1], Q[2p+1]}, 12-bit signed each, with bits
        [47:32] in word 8 + 3p
@@ -283,13 +283,14 @@ The ring stage is a 41-bit shift register fed from ``ring_din``. When a frame's 
 the register, which happens at the edge that samples the frame's data bit 0, and the stage is idle, the stage
 captures the frame at the next edge and requests the access in ``clk_core``. When the core acknowledges, the stage
 loads the response {1, write, addr, data} and shifts it out on ``ring_dout`` over the next 41 cycles, start bit
-first. The data field holds the read data for a read and the written data for a write. A write to a read-only or
-unlisted address is acknowledged the same way and has no effect. ``ring_dout`` is low at every other time, so the
-host sees only responses.
+first. The data field holds the read data for a read, and for a write the frame's data field as sent, with the
+bits that the register ignores. A write to a read-only or unlisted address is acknowledged the same way and has no
+effect. ``ring_dout`` is low at every other time, so the host sees only responses.
 
 After each frame the host keeps ``ring_din`` low for 64 ``ring_clk`` cycles. The response starts within the first
 23 of them, so it is complete within the 64. The response to a write that changes ``port_reset`` needs ``win_clk``
-to run.
+to run. A frame cut by ``rst_n`` is lost. The host abandons it and keeps ``ring_din`` low until its next frame,
+because any 1 sent after the release is taken as a start bit.
 
 The core acknowledges a CONTROL write only after its effect is complete, and a MEM_CMD write only after the memory
 access. The start bit of the response on ``ring_dout`` therefore marks the completion of the write, and the next
@@ -395,7 +396,8 @@ Every writable register and every counter takes its reset value at ``rst_n`` and
      - MEM_CMD
      - W
      - none
-     - [1:0] = 1 reads the row into MEM_DATA, [1:0] = 2 writes MEM_DATA to the row, 0 and 3 are ignored
+     - [1:0] = 1 reads the row into MEM_DATA, [1:0] = 2 writes MEM_DATA to the row, 0 and 3 are ignored and leave
+       ``mem_refused`` unchanged, reads 0
 
 .. list-table:: STATUS
    :header-rows: 1
