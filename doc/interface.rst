@@ -586,8 +586,10 @@ An edge that falls within the setup or hold window of the reset synchronizer whe
 count, so a sender that needs a defined first edge lets ``rst_n`` rise away from its clock edges. The first word
 after a release is framed by the hunting rules, so a window sent there starts after a gap.
 
-Between the capture of a CONTROL write that sets or clears a reset and its response, the order is free. A window
-whose last word arrives in that interval may be committed or abandoned, and a report may be pushed or discarded.
+A word reaches the window writer some core cycles after the ``win_clk`` edge that samples it. From 8 core cycles
+before the capture of a CONTROL write that sets or clears a reset to its response, measured at the pins, the order
+is therefore free. A window whose last word arrives in that interval may be committed or abandoned, and a report may
+be pushed or discarded.
 
 
 Requests that meet
