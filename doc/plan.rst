@@ -670,7 +670,7 @@ and otherwise the initial values with T_last = T.
          P00p = sat32(P00 + t2 + Q0 * tau)
          P11p = sat32(P11 + Q1 * tau)
          x0p  = sat32(X0 + mul(X1, tau, 8))
-   gain  S    = sat32(P00p + R)                           S >= 1
+   gain  S    = max(1, sat32(P00p + R))
          e2   = msb(S) - 15
          m    = S >> e2 if e2 >= 0, else S << -e2         2^15 <= m < 2^16
          inv  = floor(2^31 / m)
