@@ -433,8 +433,10 @@ Latency
 -------
 
 The target is 200 core cycles from the last word of a window on the west pads to the first byte of its report on
-the east pads, with nothing else in flight (Statement of Work, Targets). The header is read after the window is
-committed, so the prediction follows the last word.
+the east pads, with nothing else in flight (Statement of Work, Targets). It is counted from the rising edge of
+``win_clk`` that launches the last word, one ``win_clk`` period (1.5 core cycles) before the edge that samples it,
+to the edge that puts byte 0 on the pads. The header is read after the window is committed, so the prediction
+follows the last word.
 
 .. list-table::
    :header-rows: 1
@@ -464,10 +466,9 @@ committed, so the prediction follows the last word.
      - 190
 
 The budget leaves 10 cycles of margin. The latency run of the testbench measures the figure after ``rst_n`` and
-after ``engine_reset``, and gives 194 cycles on the RTL (the larger of the two cases, counted to the edge that
-puts byte 0 on the pads and rounded up to whole core cycles), four more than the table's sum, since a report
-waits for a falling edge of ``clk_rpt`` before the report side takes it. The first window after a reset needs no memory clear, because invalid state reads as its
-initial value.
+after ``engine_reset``. It counts from the edge that samples the last word and gives 194 cycles on the RTL in both
+cases (193.03 rounded up to whole core cycles), which is 194.53, or 195 cycles, from the launching edge. The first
+window after a reset needs no memory clear, because invalid state reads as its initial value.
 
 
 Tracking algorithm
