@@ -561,10 +561,10 @@ Report receiver
 
 The receiver samples ``rpt_valid`` and ``rpt_data`` on the rising edge of ``rpt_clk``. The outputs are constrained
 for a receiver that needs up to 7.8 ns of setup, board skew included, and no hold, with 10 pF on each pin
-(``sdc/func.sdc``). A report is eight bytes on eight consecutive valid cycles, and reports may follow back to
-back. The port has no flow control, so the receiver takes every byte at 57.6 MHz, at most one report every 72
-core cycles (1.6 million a second). A report cut by ``rst_n`` ends with ``rpt_valid`` low before its eighth byte,
-and the receiver discards it.
+(``sdc/func.sdc``). A report is eight bytes on eight consecutive valid cycles. The port has no flow control, so the
+receiver takes every byte at 57.6 MHz. Reports come at most one every 72 core cycles (1.6 million a second) on
+average, and two reports may come closer, up to back to back (CIRT Ports and Registers, Report port). A report cut
+by ``rst_n`` ends with ``rpt_valid`` low before its eighth byte, and the receiver discards it.
 
 
 Hand-off views
