@@ -784,6 +784,11 @@ Pause and overflow
 ``engine_enable`` = 0 pauses the engine between windows. Passes in progress finish and their reports are sent, and
 no further window starts its prediction. Windows keep arriving into the pool while the engine is paused.
 ``STATUS.engine_idle`` reads 1 once the engine is paused and no window is between its prediction and its report.
+It reads 1 at most 238 core cycles after the write that clears ``engine_enable`` takes effect, which is before the
+start bit of the write's response. The bound is the wait of a window predicted in the first cycle with
+``engine_enable`` = 0 for the correlation before it (at most 71 cycles), then 81 cycles from the start of its own
+correlation to the start of its merge, 83 for the merge with the leading edge and the masked write of the entry row,
+and 3 to hand its report to the formatter.
 
 A window that finds the pool full at its word 4 is dropped whole and counted in DROP_COUNT, and the writer
 stays locked to the framing. The engine drains the pool faster than the port fills it, so at line rate the pool
