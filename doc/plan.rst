@@ -380,9 +380,12 @@ Pool
 The sequencer owns the pool's write pointer, read pointer and count. At word 4 of a window, its fifth word, the
 writer checks that the pool is not full, counts a dropped window there, and otherwise writes the window into slot
 ``wp``. A window that ends before word 4 is not counted, also when ``engine_reset`` discards it. After the last tap
-row it pulses ``wr_commit``, and the sequencer advances ``wp`` and the count. The sequencer frees a slot, advancing
+row it pulses ``wr_commit``, and the sequencer advances ``wp`` and the count. A window whose phase is unproven writes
+its last tap row and pulses ``wr_commit`` only once the next word or a gap confirms it (CIRT Ports and Registers,
+Framing). The sequencer frees a slot, advancing
 ``rp``, when the merge of its window has finished its buffer reads. A dropped, discarded or abandoned window writes
-no commit, so the next window takes the same slot and the alternation of buffers holds.
+no commit, and neither does a held window that the next word shows false, so the next window takes the same slot
+and the alternation of buffers holds.
 
 Conflict check
 --------------
