@@ -13,7 +13,7 @@ BLOCK := flow/$(FLOW_BLOCK)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
-.PHONY: all synth floorplan place cts hold route eco tidy finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
+.PHONY: all synth floorplan place cts hold route gates eco tidy finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
 .PHONY: current-density current-density-cases pad-current-cases
 all: place
 
@@ -23,6 +23,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 hold: $(BUILD)/4_hold.odb
 route: $(BUILD)/5_route.odb
+gates: $(BUILD)/5_gates.odb
 eco: $(BUILD)/5_eco.odb
 tidy: $(BUILD)/5_tidy.odb
 finish: $(BUILD)/6_final.odb
@@ -44,8 +45,9 @@ $(eval $(call inputs,cts,$(BUILD)/3_place.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/sca
 $(eval $(call inputs,hold,$(BUILD)/4_cts.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/hold.tcl))
 $(eval $(call inputs,global_route,$(BUILD)/4_hold.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc $(BLOCK)/global_route.tcl $(BLOCK)/grt_hold.tcl))
 $(eval $(call inputs,route,$(BUILD)/5_grt.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/route.tcl $(BLOCK)/extract.tcl))
-$(eval $(call inputs,eco,$(BUILD)/5_route.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/eco.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
-$(eval $(call inputs,tidy,$(BUILD)/5_eco.odb $(COMMON) sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/tidy.tcl $(BLOCK)/gate_timing.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,gates,$(BUILD)/5_route.odb $(COMMON) sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/gates.tcl $(BLOCK)/gate_timing.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,eco,$(BUILD)/5_gates.odb $(COMMON) $(FLOW_SDC) sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/eco.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
+$(eval $(call inputs,tidy,$(BUILD)/5_eco.odb $(COMMON) sdc/func.sdc sdc/shift.sdc sdc/mbist.sdc $(BLOCK)/tidy.tcl $(BLOCK)/eco_timing.tcl $(BLOCK)/extract.tcl))
 $(eval $(call inputs,finish,$(BUILD)/5_tidy.odb $(COMMON) $(FLOW_SDC) $(BLOCK)/finish.tcl $(BLOCK)/extract.tcl))
 
 $(BUILD)/1_synth.v: $(BUILD)/inputs/synth.sha
@@ -86,13 +88,16 @@ $(BUILD)/5_grt.odb: $(BUILD)/inputs/global_route.sha
 $(BUILD)/5_route.odb: $(BUILD)/inputs/route.sha
 	$(OPENROAD) $(BLOCK)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
 
+# the clock gates' delay cells moved behind the gates, ahead of the ECO stage's timing (flow/cirt/gates.tcl)
+$(BUILD)/5_gates.odb: $(BUILD)/inputs/gates.sha
+	$(OPENROAD) $(BLOCK)/gates.tcl > $(BUILD)/logs/5_gates.log 2>&1 || (tail -20 $(BUILD)/logs/5_gates.log; exit 1)
+
 # the last slew, capacitance, clock-slew, setup and hold misses on the extracted parasitics, judged in every
 # mode at both corners (flow/cirt/eco.tcl)
 $(BUILD)/5_eco.odb: $(BUILD)/inputs/eco.sha
 	$(OPENROAD) $(BLOCK)/eco.tcl > $(BUILD)/logs/5_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_eco.log; exit 1)
 
-# the clock gates' delay cells moved behind the gates, and the router's rule check over the whole die with
-# the marked nets routed again (flow/cirt/tidy.tcl)
+# the router's rule check over the whole die with the marked nets routed again (flow/cirt/tidy.tcl)
 $(BUILD)/5_tidy.odb: $(BUILD)/inputs/tidy.sha
 	$(OPENROAD) $(BLOCK)/tidy.tcl > $(BUILD)/logs/5_tidy.log 2>&1 || (tail -20 $(BUILD)/logs/5_tidy.log; exit 1)
 

@@ -2,7 +2,7 @@ source [file join $::env(FLOW_DIR) lib.tcl]
 source [file join $block_dir query.tcl]
 
 # ECO on the routed database, judged on its extracted parasitics
-load_stage 5_route
+load_stage 5_gates
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -10,7 +10,7 @@ sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-set ::env(EXTRACT_DB) $build/5_route.odb
+set ::env(EXTRACT_DB) $build/5_gates.odb
 set ::env(EXTRACT_SPEF) $build/5_eco_input
 exec openroad -exit -no_init -threads $threads [file join $block_dir extract.tcl] > $build/logs/5_eco_extract.log 2>@1
 read_spef -corner slow $build/5_eco_input.slow.spef
@@ -854,7 +854,7 @@ proc below {table limit} {
 }
 
 set summary {}
-lassign [timing_lists $build/5_route.odb $build/5_eco_input before] hold setup q
+lassign [timing_lists $build/5_gates.odb $build/5_eco_input before] hold setup q
 set electrical [electrical_nets $build/reports/5_eco_before.txt $electrical_margin]
 
 remove_fillers

@@ -1,153 +1,17 @@
 source [file join $::env(FLOW_DIR) lib.tcl]
 source [file join $block_dir query.tcl]
 
-# Clean-up of the ECO stage's database, in two parts:
-# - clock power: the delay cells that balance each clock gate's branch (flow/cirt/clock.tcl) stand in front
-#   of the gate's clock pin, so they switch on every clock edge, in idle too. Behind the gate they give its
-#   registers the same latency and stop with the gate. A chain moves where the gate's enables keep 0.3 ns
-#   of setup slack at the slow corner in every mode after the move, since the gate's clock then arrives
-#   earlier by the chain's delay. The cells keep their places; only the nets at both ends of the chain change.
-# - routing rules: after an incremental detailed route the router's own count covers the regions that it
-#   worked, and the rule check over the whole die found a TopMetal1 spacing between two signal nets that the
-#   count had not (run F13). The check is run over the die, and the nets of each marker are routed again.
+# The router's rule check over the ECO stage's database: after an incremental detailed route the router's own
+# count covers the regions that it worked, and the rule check over the whole die found a TopMetal1 spacing between
+# two signal nets that the count had not (run F13). The check is run over the die, and the nets of each marker
+# are routed again.
 load_stage 5_eco slow
 set block [ord::get_db_block]
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set setup_reserve 0.3
 set summary {}
 
-# gate lists from one session a mode at the slow corner (flow/cirt/gate_timing.tcl)
-set pids {}
-set modes {func shift mbist}
-set share [expr {max(1, $threads / [llength $modes])}]
-foreach mode $modes {
-  set out $build/reports/5_tidy_gates_$mode.txt
-  file delete $out
-  set ::env(GATE_DB) $build/5_eco.odb
-  set ::env(GATE_SPEF) $build/5_eco_output.slow.spef
-  set ::env(GATE_MODE) $mode
-  set ::env(GATE_OUT) $out
-  lappend pids [exec openroad -exit -no_init -threads $share [file join $block_dir gate_timing.tcl] \
-    > $build/logs/5_tidy_gates_$mode.log 2>@1 &]
-}
-foreach pid $pids {
-  while {![catch {exec ps -o stat= -p $pid} state] && ![string match Z* [string trim $state]]} {
-    after 2000
-  }
-}
-
-# gate -> {delay worst_slack cells}, the delay from the functional mode, the slack the worst of the modes
-set gates {}
-foreach mode $modes {
-  set out $build/reports/5_tidy_gates_$mode.txt
-  if {![file exists $out]} {
-    error "tidy: the gate session $mode wrote no list, see $build/logs/5_tidy_gates_$mode.log"
-  }
-  set channel [open $out]
-  set lines [split [string trim [read $channel]] "\n"]
-  close $channel
-  if {![regexp {^complete \d+$} [lindex $lines end]]} {
-    error "tidy: the gate list of $mode is cut short"
-  }
-  foreach line [lrange $lines 0 end-1] {
-    if {![regexp {^(\S+) (none|-?[0-9.]+) (none|-?[0-9.]+) ?(\S*)$} $line -> name delay slack cells]} {
-      error "tidy: unread line in $out: $line"
-    }
-    if {![dict exists $gates $name]} {
-      dict set gates $name [list none none [split $cells ,]]
-    }
-    lassign [dict get $gates $name] known_delay known_slack known_cells
-    if {$known_cells ne [split $cells ,]} {
-      error "tidy: the modes disagree on the delay cells of $name"
-    }
-    if {$mode eq "func"} {
-      set known_delay $delay
-    }
-    if {$slack ne "none" && ($known_slack eq "none" || $slack < $known_slack)} {
-      set known_slack $slack
-    }
-    dict set gates $name [list $known_delay $known_slack $known_cells]
-  }
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "tidy: [$inst getName] has no output"
-}
-
-# move each chain behind its gate: the gate's clock pin takes the chain's input net, the chain's first cell
-# takes the gate's output, and the gate's loads take the chain's last net
-remove_fillers
-global_route -start_incremental
-set touched {}
-set moved 0
-set moved_cells 0
-set kept {}
-dict for {name entry} $gates {
-  lassign $entry delay slack cells
-  if {![llength $cells]} continue
-  if {$delay eq "none" || $slack eq "none" || $slack - $delay < $setup_reserve} {
-    lappend kept "$name (delay $delay ns, enable slack $slack ns)"
-    continue
-  }
-  set gate [$block findInst $name]
-  set first [$block findInst [lindex $cells 0]]
-  set last [$block findInst [lindex $cells end]]
-  if {$gate eq "NULL" || $first eq "NULL" || $last eq "NULL"} {
-    error "tidy: $name or its delay cells are not in the database"
-  }
-  set clock_pin [$gate findITerm CLK]
-  set chain_in [$first findITerm A]
-  set source [$chain_in getNet]
-  set chain_net [[output_iterm $last] getNet]
-  set gated_net [[output_iterm $gate] getNet]
-  if {[$clock_pin getNet] ne $chain_net} {
-    error "tidy: the delay cells of $name do not end at its clock pin"
-  }
-  set loads {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  $clock_pin disconnect
-  $chain_in disconnect
-  $clock_pin connect $source
-  $chain_in connect $gated_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $chain_net
-  }
-  foreach net [list $source $chain_net $gated_net] {
-    dict set touched [$net getName] $net
-  }
-  incr moved
-  incr moved_cells [llength $cells]
-}
-lappend summary "clock power: $moved_cells delay cells of $moved clock gates moved behind their gates; [llength $kept] chains kept in front[expr {[llength $kept] ? ": [join $kept {; }]" : ""}]"
-
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-global_route -end_incremental
-filler_placement $filler_cells
-global_connect
-check_placement
-if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/5_tidy_drc.rpt -droute_end_iter 64 -verbose 1
-}
-lappend summary "clock power: [dict size $touched] nets routed again, $destroyed wires removed"
-
 # The router's rule check over the whole die. The nets of each marker between two or more signal nets lose
-# their wires and are routed again on their guides; one left after three rounds stops the stage. A marker on
+# their wires and are routed again; one left after three rounds stops the stage. A marker on
 # one net alone is listed and not chased: on F13's ECO database three such markers stand where a shared tie
 # net meets an SRAM's Metal2 pins, and two reroutes of that net gave the same three.
 proc marker_nets {report} {
@@ -232,11 +96,13 @@ for {set round 1} {1} {incr round} {
   if {$round == 3} {
     error "tidy: $between rule markers between signal nets left after three rounds, see $report"
   }
+  global_route -start_incremental
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental
   detailed_route -output_drc $build/reports/5_tidy_drc.rpt -droute_end_iter 64 -verbose 1
 }
 save_stage 5_tidy

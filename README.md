@@ -140,7 +140,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `tests/cases/` | bench vectors written by the model |
 | `tb/` | the self-checking chip testbench |
 | `sdc/` | constraints for the modes `func`, `shift` and `mbist` |
-| `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, ECO, tidy |
+| `flow/` | the Tcl flow: setup, synthesis, floorplan, pads, macros, grid, scan, placement, clock, routing, gates, ECO, tidy |
 | `scripts/` | floorplan and scan check, clock report, area by class, clock power by kind of cell, supply current density, pictures, power feed points; probes of the clock spread, scan order and hold cells (runs/clock_and_hold_cells.rst) and of clock-pin slew (runs/signoff_f11.rst), `*_probe.tcl`, figures only, no verdict |
 | `checks/` | the project's own measurements: four-state reset, scan shift, MBIST, clock-gated share, power |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
@@ -155,7 +155,8 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
 | `make eco` | the ECO stage on the routed database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
-| `make tidy` | the tidy stage on the ECO stage's database: each clock gate's balancing delay cells move behind the gate where its enables keep 0.3 ns of setup slack in every mode; the router's rule check over the whole die, with the nets of each marker between signal nets routed again; then every mode at both corners on a fresh extraction |
+| `make gates` | the gates stage on the routed database, ahead of the ECO stage: each clock gate's balancing delay cells move behind the gate where its enables keep 0.3 ns of setup slack in every mode |
+| `make tidy` | the tidy stage on the ECO stage's database: the router's rule check over the whole die, with the nets of each marker between signal nets routed again; then every mode at both corners on a fresh extraction |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
 | `make area` | standard-cell area by class (flops, clock gates, clock tree, hold, repair, ECO, tie, antenna, logic by unit) of one stage database, `AREA_STAGE=3_place` by default |
 | `make current-density` | current density of the supply grid at 1.25 times full load on sign-off's per-segment currents and the final DEF, against the kit's DC limits (run by `make signoff` after sign-off) |
