@@ -14,7 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 COMMON := flow/lib.tcl $(BLOCK)/setup.tcl $(BLOCK)/query.tcl
 
 .PHONY: all synth floorplan place cts hold route gates eco tidy finish gds views checks check-floorplan early power-sources picture signoff clean FORCE
-.PHONY: current-density current-density-cases pad-current-cases
+.PHONY: current-density current-density-cases pad-current-cases power-bench-case
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -238,6 +238,22 @@ pad-current-cases:
 	  grep -q "^FAIL.*$$*" build/pad_current_case.log || { cat build/pad_current_case.log; exit 1; }; \
 	  echo "pad currents: $$name fails as it must: $$(grep -m1 '^FAIL' build/pad_current_case.log)"; \
 	done
+
+# the gate-level bench of checks/power on a netlist whose report-valid flop is inverted: every run must fail
+# the bench, and the check with it (about 20 minutes, most of it the Verilator build)
+POWER_CASE_NETLIST ?= $(BUILD)/1_synth.v
+POWER_CASE_OUT := build/checks/power_case
+power-bench-case:
+	@mkdir -p $(POWER_CASE_OUT)
+	python3 tests/cases/power_inverted_valid.py $(POWER_CASE_NETLIST) $(POWER_CASE_OUT)/inverted_valid.v
+	@if POWER_BENCH_ONLY=1 POWER_OUT=$(POWER_CASE_OUT)/check bash checks/power/run.sh $(POWER_CASE_OUT)/inverted_valid.v \
+	    > $(POWER_CASE_OUT)/check.log 2>&1; then cat $(POWER_CASE_OUT)/check.log; echo "power bench: inverted valid passed"; exit 1; fi
+	@cat $(POWER_CASE_OUT)/check.log
+	@grep -q '^POWER FAIL' $(POWER_CASE_OUT)/check.log
+	@for run in idle anchor workload; do \
+	  grep -q "^BENCH FAIL $$run" $(POWER_CASE_OUT)/check.log || { echo "power bench: $$run did not fail the bench"; exit 1; }; \
+	done
+	@echo "power bench: inverted valid fails as it must"
 
 current-density-cases:
 	@mkdir -p build

@@ -324,8 +324,8 @@ Records of the project's own checks and hand-off items on a finished database, o
 release_1_1.rst (release 1.1's flow changes, trials T1 to T3, run F13, its tidy stage, the sign-off of record,
 checks, power, IR, pad currents, timed simulations and views),
 signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
-(full-load, idle and one-anchor power, F4), ir_drop.rst (static IR maps and the cause of the earlier factor of 12,
-F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
+(full-load, idle and one-anchor power, F4, and the bench's verdict with a clock-to-Q on F14's synthesis),
+ir_drop.rst (static IR maps and the cause of the earlier factor of 12, F4; pictures ir_vdd.png and ir_vss.png), timed_simulation.rst (scan and MBIST with SDF delays, F4), rtl_points.rst
 (sign-off's register comparison, F4 and F7), clock_and_hold_cells.rst (probes of run F10's clock tree and hold
 stages, where the clk_core spread and the hold cells come from, trials C1 to C3 on its placement, and run F12, the
 first whole run of main's flow with C3), supply_straps.rst (straps from the core supply pads to the ring, their

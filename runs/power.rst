@@ -94,3 +94,83 @@ The check failed, as it must, on each of these inputs:
 * a folder without the slow corner's power report: ``workload at slow: no power report``, ``POWER FAIL``;
 * the typical power report in place of the slow one: ``workload at slow: the power report is not of that
   corner``, ``POWER FAIL``.
+
+Bench verdict of the power runs
+-------------------------------
+
+Each power run now goes on past its activity window to the bench's own verdict, with the bench's limit of eight
+errors, and the check fails unless the idle, anchor and workload runs each print ``BENCH PASS``. Every flop of the
+simulated netlist has a 100 ps clock-to-Q, the delay that the four-state and scan checks give the kit's models.
+Yosys drops delays, so the delay is written into the flattened copy. ``$dumpoff`` has no effect in Verilator,
+so the window closes the trace instead. ``POWER_BENCH_ONLY=1`` stops the check after the bench's runs and their
+activity files.
+
+Until then the check raised the bench's limit to 1,000,000 and ended each run at the end of its window, so the
+bench's verdict was never read. The limit had been raised for the routed netlist of P8, whose formatter predates
+the change recorded in First full pass, R8 sign-off and F1 (Causes and fixes, "Report bytes 1 to 7 zero on
+netlists"). That formatter's core side changed what the report side reads at core edges where ``clk_rpt``
+rises, and the simulation's report side took the new values at the same edge. A scratch synthesis of the current
+RTL with the old formatter, run in the check's bench with the limit of eight, shows the fault:
+
+.. code-block:: text
+
+   BENCH FAIL workload at 3936.380 ns: report 0 (expected line 0): expected 008a750bc1aa4400, got 0000000000000000
+   BENCH FAIL workload at 5134.220 ns: report cut: rpt_valid fell after 1 bytes
+   BENCH FAIL workload at 7981.260 ns: report 1 (expected line 1): expected 208a750bb4de4000, got 608a750bba864000
+   BENCH FAIL workload at 13397.580 ns: report 2 (expected line 2): expected 408a750bcc8d4400, got 61c38bcad6813c00
+   BENCH FAIL workload: 8 errors
+   BENCH FAIL anchor at 3832.220 ns: report 0 (expected line 0): expected 00f511fb85d54000, got 0000000000000000
+   BENCH FAIL anchor: 8 errors
+
+Both runs end before their windows start at 20 us, and the idle run passes. The clock-to-Q does not remove this
+fault. The divider flop that makes ``clk_rpt`` has the same delay, so ``clk_rpt`` still rises in the time step
+in which the core flops change, and the same errors come 100 ps later (workload at 3936.480 ns, anchor at
+3832.320 ns). The check then ends in ``no activity for anchor workload`` and ``POWER FAIL``. The current
+formatter changes those values only where ``clk_rpt`` falls, and no fault remains in the runs below.
+
+The runs below are of run F14's synthesized netlist (``1_synth.v`` of the current RTL) with three threads.
+No database of that run was finished, so no power was computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Zero delay, limit 8
+     - 100 ps clock-to-Q (the check)
+   * - Bench build
+     - 567 s
+     - 1263 s
+   * - idle
+     - BENCH PASS, 1 s
+     - BENCH PASS, 26 s
+   * - anchor
+     - BENCH PASS, 32 of 32 reports, 4 s
+     - BENCH PASS, 32 of 32 reports, 71 s
+   * - workload
+     - BENCH PASS, 384 of 384 reports, 60 s
+     - BENCH PASS, 384 of 384 reports, 267 s
+
+In each window the delay leaves the toggle count of every net and cell pin unchanged (the workload's 409,193
+traced nets toggle 178,562,983 times), apart from one node inside a cell that toggles 150 instead of 114 times.
+The time at 1 moves by at most 7.4 ns, except on ``core_turn``, the formatter's XOR of its two phase flops, and
+the gates that it feeds. One of those flops is clocked behind the report clock's divider and changes 100 ps
+later, so the time at 1 of those nets moves by 0.58 us of the workload's 100.20 us. The zero-delay runs of earlier records are therefore
+expected to give the same activity, but none of them was simulated again.
+
+The check failed, as it must, on a copy of that netlist whose report-valid flop drives its net through an
+inverter (``tests/cases/power_inverted_valid.py``, ``make power-bench-case``, 19 minutes). Every run failed the
+bench before its window:
+
+.. code-block:: text
+
+   BENCH FAIL idle at 473.160 ns: report cut: rpt_valid fell after 2 bytes
+   BENCH FAIL idle at 820.360 ns: unexpected report 0: 0000000000000000
+   BENCH FAIL idle: 8 errors
+   idle ended before its window, see .../idle.sim.log
+   BENCH FAIL anchor at 811.680 ns: report 0 (expected line 0): expected 00f511fb85d54000, got 0000000000000000
+   BENCH FAIL anchor: 8 errors
+   BENCH FAIL workload at 811.680 ns: report 0 (expected line 0): expected 008a750bc1aa4400, got 0000000000000000
+   BENCH FAIL workload: 8 errors
+   no activity for idle anchor workload
+   POWER FAIL
+   power bench: inverted valid fails as it must

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// activity of the chip between +power_from_ns and +power_to_ns, then the run ends
+// activity of the chip between +power_from_ns and +power_to_ns, and the run goes on to the bench's verdict
 module power_window;
   real from_ns;
   real to_ns;
@@ -15,7 +15,11 @@ module power_window;
     $dumpvars(0, cirt_tb.dut);
     #(to_ns - from_ns);
     $display("POWER WINDOW %0.3f %0.3f", from_ns, $realtime);
-    $finish;
+
+    // $dumpoff has no effect in Verilator, so the trace is closed instead, one step after the window's end
+    // so that the trace has taken that last time step.
+    #0.001;
+    $c("vlSymsp->_traceDumpClose();");
   end
 endmodule
 

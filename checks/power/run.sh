@@ -8,6 +8,7 @@
 # POWER_IR=folder draws the maps at sign-off's feed points from a sign-off run's ir folder instead of this script's
 # own solution there.
 # POWER_IDLE_LIMIT_PCT and POWER_ANCHOR_LIMIT_PCT may tighten the specification's 15% and 40%.
+# POWER_BENCH_ONLY=1 stops after the bench's runs and their activity files, which need no DATABASE.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -35,7 +36,9 @@ awk "BEGIN { exit !($IDLE_LIMIT <= 15 && $ANCHOR_LIMIT <= 40) }" || fail "limits
 KIT=$FLOW_HOME/platforms/ihp-sg13g2
 SRAM_MODELS="$KIT/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $KIT/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for file in "$NETLIST" "$DATABASE" $SRAM_MODELS $KIT/lib/sg13g2_stdcell_typ_1p20V_25C.lib $KIT/rcx_patterns.rules \
+BENCH_ONLY="${POWER_BENCH_ONLY:-}"
+[ -n "$BENCH_ONLY" ] || [ -f "$DATABASE" ] || fail "missing $DATABASE"
+for file in "$NETLIST" $SRAM_MODELS $KIT/lib/sg13g2_stdcell_typ_1p20V_25C.lib $KIT/rcx_patterns.rules \
   $KIT/lib/sg13g2_stdcell_slow_1p08V_125C.lib $KIT/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib flow/cirt/extract.tcl \
   tb/cirt_tb.sv sdc/func.sdc signoff/cirt.toml checks/power/cells.sv checks/power/power_window.sv \
   checks/power/flatten.ys checks/power/activity.py checks/power/extract.tcl checks/power/power.tcl \
@@ -53,15 +56,15 @@ declare -A TO=([idle]=60000 [anchor]=117494.08 [workload]=120201.92)
 RUNS="idle anchor workload"
 start=$SECONDS
 
-# gate-level bench, rebuilt only when the netlist, the bench or the models change
+# gate-level bench, rebuilt only when the netlist, this script, the bench or the models change
 need_bench=0
 for run in $RUNS; do
   variable=POWER_SAIF_${run^^}
   [ -n "${!variable:-}" ] || need_bench=1
 done
 if [ $need_bench -eq 1 ]; then
-  sha256sum "$NETLIST" tb/cirt_tb.sv checks/power/cells.sv checks/power/power_window.sv checks/power/flatten.ys \
-    $SRAM_MODELS $KIT/lib/sg13g2_stdcell_typ_1p20V_25C.lib | sed 's/ .*\// /' > $SIM/inputs.sha.new
+  sha256sum "$NETLIST" checks/power/run.sh tb/cirt_tb.sv checks/power/cells.sv checks/power/power_window.sv \
+    checks/power/flatten.ys $SRAM_MODELS $KIT/lib/sg13g2_stdcell_typ_1p20V_25C.lib | sed 's/ .*\// /' > $SIM/inputs.sha.new
   if ! cmp -s $SIM/inputs.sha.new $SIM/inputs.sha || [ ! -x $SIM/obj/bench ]; then
     rm -rf $SIM/obj $SIM/inputs.sha
 
@@ -74,15 +77,17 @@ if [ $need_bench -eq 1 ]; then
     sed -e "s|@KIT@|$KIT|g" -e "s|@SIM@|$SIM|g" -e "s|@NETLIST@|$NETLIST|g" checks/power/flatten.ys > $SIM/flatten.ys
     TMPDIR=/tmp yosys -q -l $SIM/flatten.log $SIM/flatten.ys > /dev/null 2>&1 || fail "flattening failed, see $SIM/flatten.log"
 
-    # The bench stops at its eighth error. The netlist's known report fault reaches that within the first
-    # reports, so a copy of the bench runs with the limit lifted and its verdict is not read here.
-    sed 's/localparam int MAX_ERRORS = 8;/localparam int MAX_ERRORS = 1000000;/' tb/cirt_tb.sv > $SIM/cirt_tb.sv
-    grep -q "MAX_ERRORS = 1000000;" $SIM/cirt_tb.sv || fail "error limit of the bench not found"
+    # Behind a clock tree, zero-delay flops take a neighbour's new value in the same time step, so every flop
+    # of the flat netlist gets a 100 ps clock-to-Q, as checks/fourstate and checks/scan give the kit's models.
+    # Yosys drops delays, so they go into the flattened copy.
+    sed -i 's/^\(\s*\(if (.*) \|else \)\?\S\+\s\+\)<= /\1<= #0.1 /' $SIM/flat.v
+    delayed=$(grep -c '<= #0.1 ' $SIM/flat.v)
+    [ "$delayed" -gt 0 ] && [ "$delayed" -eq "$(grep -c '<=' $SIM/flat.v)" ] || fail "Q delay not applied to every flop"
 
     verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL --Mdir $SIM/obj --top-module cirt_tb -o bench -j $THREADS \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" --output-split 20000 --output-split-cfuncs 1000 \
-      $SRAM_MODELS $SIM/flat.v $SIM/cirt_tb.sv checks/power/power_window.sv > $SIM/build.log 2>&1
+      $SRAM_MODELS $SIM/flat.v tb/cirt_tb.sv checks/power/power_window.sv > $SIM/build.log 2>&1
     [ -x $SIM/obj/bench ] || fail "bench build failed, see $SIM/build.log"
     mv $SIM/inputs.sha.new $SIM/inputs.sha
   fi
@@ -100,17 +105,30 @@ for run in $RUNS; do
         'BEGIN { printf "ACTIVITY FILE %s window_ps %d\n", file, (to - from) * 1000 }' > $OUT/$run.activity.log
       exit 0
     fi
+    run_start=$SECONDS
     $SIM/obj/bench +test=$run +period_ns=8.68 +power_from_ns=${FROM[$run]} +power_to_ns=${TO[$run]} \
       +power_saif=$SIM/$run.saif > $OUT/$run.sim.log 2>&1
+    summary=$(grep -m 1 "reports received" $OUT/$run.sim.log)
+    echo "${summary:-$run: no summary}, simulated in $((SECONDS - run_start)) s" > $OUT/$run.bench.log
+    grep -m 8 "^BENCH FAIL .* at " $OUT/$run.sim.log >> $OUT/$run.bench.log
+    grep -E "^BENCH (PASS|FAIL \w+:)" $OUT/$run.sim.log >> $OUT/$run.bench.log
     grep -q "^POWER WINDOW" $OUT/$run.sim.log || { echo "$run ended before its window, see $OUT/$run.sim.log" > $OUT/$run.activity.log; exit 1; }
+    grep -q "^BENCH PASS" $OUT/$run.sim.log || { echo "$run: no BENCH PASS, see $OUT/$run.sim.log" > $OUT/$run.activity.log; exit 1; }
     python3 checks/power/activity.py "$NETLIST" $SIM/$run.saif ${FROM[$run]} ${TO[$run]} $OUT/$run.saif > $OUT/$run.activity.log 2>&1
   ) &
 done
 wait
+missing=""
 for run in $RUNS; do
-  [ -f $OUT/$run.saif ] || { cat $OUT/$run.activity.log; fail "no activity for $run"; }
+  cat $OUT/$run.bench.log 2> /dev/null
+  [ -f $OUT/$run.saif ] || { cat $OUT/$run.activity.log; missing="$missing $run"; }
 done
+[ -z "$missing" ] || fail "no activity for$missing"
 echo "activity ready after $((SECONDS - start)) s"
+if [ -n "$BENCH_ONLY" ]; then
+  echo "POWER BENCH PASS"
+  exit 0
+fi
 
 # parasitics at the slow corner as the flow extracts them, beside the typical extraction
 SLOW_SPEF="${POWER_SLOW_SPEF:-}"

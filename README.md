@@ -162,6 +162,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `make current-density` | current density of the supply grid at 1.25 times full load on sign-off's per-segment currents and the final DEF, against the kit's DC limits (run by `make signoff` after sign-off) |
 | `make current-density-cases` | the current-density check on its test cases: one passes, four must fail |
 | `make pad-current-cases` | the pad-current sum of checks/power on its test cases: one passes, three must fail |
+| `make power-bench-case` | the gate-level bench of checks/power on a netlist whose report-valid flop is inverted, which every run must fail (`POWER_CASE_NETLIST`, synthesis by default; about 20 minutes, not in CI) |
 | `make views` | hand-off views of the finished database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode), read back against the netlist's ports |
 | `python3 model/make_cases.py` | writes the bench vectors |
 | `bash checks/fourstate/run.sh [netlist]` | four-state reset simulation in Icarus |
@@ -169,7 +170,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `bash checks/scan/run.sh netlist` | scan shift through every chain; `SCAN_SDF=file` with delays |
 | `bash checks/sdf/run.sh database folder` | SDF of each mode at the slow and fast corners, for the timed scan and MBIST runs (`MBIST_SDF=file`) |
 | `bash checks/clock_gating/run.sh netlist` | share of flops behind clock gates |
-| `bash checks/power/run.sh [netlist] [database]` | idle and one-anchor power against full load, IR maps, each supply pad's current |
+| `bash checks/power/run.sh [netlist] [database]` | idle and one-anchor power against full load, IR maps, each supply pad's current; each run's bench must pass; `POWER_BENCH_ONLY=1` stops after the bench's runs |
 | `openroad -exit -no_init scripts/clock_power_cells.tcl` | clock-network power by kind of cell from one of checks/power's activity files (`CHECK_DB`, `POWER_SPEF`, `POWER_SAIF`), figures only |
 
 `build/` is local and never committed. Each flow stage restarts only when the content of its inputs changes.
@@ -185,7 +186,7 @@ Each was seen to fail once on a bad input, as listed. They measure only what the
 | `checks/mbist` | a scratch copy with the pair select held at bank 0 (wrong fail flags), and a netlist with one DOUT bit cut |
 | `checks/scan` | a netlist copy with one scan connection moved, and a wrong expected length |
 | `checks/clock_gating` | a netlist with its gates replaced by buffers, and a raised target |
-| `checks/power` | an activity file that annotates nothing, and a tightened limit; the typical SPEF given as the slow corner's; an IR voltage file with an unparsed line, an empty feed file, a cell table naming a missing cell, and a limit tightened to 0.3% |
+| `checks/power` | a netlist with its report-valid flop inverted (tests/cases/power_inverted_valid.py) and a synthesis with the formatter of before a102f4c, whose bench runs fail; an activity file that annotates nothing, and a tightened limit; the typical SPEF given as the slow corner's; an IR voltage file with an unparsed line, an empty feed file, a cell table naming a missing cell, and a limit tightened to 0.3% |
 | `scripts/check_views.tcl` | a LEF with one pin deleted, a missing SDC and Liberty, an input turned to an output in a Liberty, a netlist with a changed port |
 | `checks/sdf` | the SDF script without a SPEF and with a broken one; an annotation log of a design without its cells; an SDF with no delays (scan timed out, MBIST flags set) |
 | `flow/cirt/floorplan.tcl`'s outline check (a synthesis needing over 2% more core width than the frozen outline) | the frozen width set to 2,300 um in a scratch copy, against run F9's synthesis |
