@@ -174,3 +174,45 @@ bench before its window:
    no activity for idle anchor workload
    POWER FAIL
    power bench: inverted valid fails as it must
+
+Activity of nets that Yosys names
+---------------------------------
+
+The activity files of every power run before this change gave about half of the netlist's pins the activity of
+another net. The check flattens the netlist in Yosys, whose ``opt_clean`` drops the netlist's net names of the
+form ``_123_`` (Yosys's own style, which synthesis leaves on most nets) and keeps the cells' pin names. Its
+``write_verilog`` then names the cells' hidden wires in that same form, so a netlist name such as ``_003143_``
+stood in the simulation for a node inside another cell. ``activity.py`` took a net's name before the cell's own
+pin, and so read the wrong signal on every such net. On F14's synthesized netlist the flop ``age_q[8]`` drives
+``_001294_`` and toggles 149 times in the workload's window, and the activity file gave the pins on that net
+1 toggle, the count of the hidden wire of that name. In the workload, 155,564 of the 290,611 pins that have both
+a pin name and a net name in the simulation disagreed.
+
+The flattened netlist now names hidden wires with the prefix ``hidden``, and ``activity.py`` takes a pin's own
+name first, then its net's name, then another cell pin on the net. It fails when a pin and the name of its net
+disagree. On the earlier simulation's activity file it failed, as it must:
+
+.. code-block:: text
+
+   _074792_/Y disagrees with its net _003143_
+   ACTIVITY nets 405684 instances 87578 pins 294437 missing 0 unknown 0 window_ps 100201920 disagreeing 155564
+   ACTIVITY FAIL: a net name of the netlist stands for another net in the simulation
+
+With the change the three runs on F14's synthesized netlist passed the bench again (bench build 1123 s, idle
+26 s, anchor 75 s, workload 250 s), and each activity file gave all 294,437 pins with none missing and none
+disagreeing. The toggles summed over all pins rose from 3,856,212 to 4,003,968 (idle), 37,906,224 to 44,149,763
+(anchor) and 127,573,748 to 152,225,919 (workload).
+
+No database of F14 was finished, so the size of the error was estimated on the synthesized netlist in OpenSTA at
+the typical corner, without parasitics or clock tree, from the same simulations read both ways (estimate, not
+comparable with a final netlist's figures):
+
+.. code-block:: text
+
+   standard cells mW   idle    anchor   workload   idle share   one-anchor share
+   old reading         1.568   5.558    12.533     12.51%       41.00%
+   new reading         1.603   7.727    20.829      7.70%       36.81%
+
+Every power figure of this check before this change rests on the old reading: the runs F4 in this record, F9,
+F11 and F13 (full-load, idle and one-anchor power, the IR maps scaled from full load and each supply pad's
+current), and the clock power by kind of cell taken from those activity files. None of them was measured again.

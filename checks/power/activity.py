@@ -68,9 +68,25 @@ header = re.search(r"module\s+\w+\s*\(([^)]*)\)", text)
 ports = [name.strip() for name in header.group(1).split(",")] if header else []
 widths = dict((name, (int(high), int(low))) for high, low, name in re.findall(r"(?:input|output|inout)\s+\[(\d+):(\d+)\]\s+(\w+)", text))
 
+# A pin's activity is that of its own port in the flat module, else of its net's name, else of another cell
+# pin on the net, since the flat module drops most of the netlist's net names (checks/power/flatten.ys).
+net_pins = {}
+for instance, pins in instances:
+    for pin, net in pins:
+        net_pins.setdefault(unescape(net), []).append(f"{instance}.{pin}")
+
+
+def activity_of(instance, pin, name):
+    for key in [f"{instance}.{pin}", name] + net_pins.get(name, []):
+        if key in nets:
+            return nets[key]
+    return None
+
+
 annotated = 0
 missing = 0
 unknown_pins = 0
+disagreeing = 0
 
 
 def record(activity):
@@ -100,7 +116,11 @@ with open(out_path + ".part", "w") as out:
             if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
                 continue
             name = unescape(net)
-            activity = nets.get(name) or nets.get(f"{instance}.{pin}")
+            activity = activity_of(instance, pin, name)
+            if name in nets and activity != nets[name]:
+                disagreeing += 1
+                if disagreeing <= 20:
+                    print(f"{instance}/{pin} disagrees with its net {name}")
             if activity is None:
                 missing += 1
                 if missing <= 20:
@@ -114,8 +134,11 @@ with open(out_path + ".part", "w") as out:
             out.write(f"(INSTANCE {saif_id(instance)}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
     out.write(")\n)\n)\n")
 
-print(f"ACTIVITY nets {len(nets)} instances {len(instances)} pins {annotated} missing {missing} unknown {unknown_pins} window_ps {duration}")
+print(f"ACTIVITY nets {len(nets)} instances {len(instances)} pins {annotated} missing {missing} unknown {unknown_pins} "
+      f"window_ps {duration} disagreeing {disagreeing}")
 if annotated == 0 or missing > 0.05 * (annotated + missing):
     sys.exit("ACTIVITY FAIL: most pins have no activity")
+if disagreeing:
+    sys.exit("ACTIVITY FAIL: a net name of the netlist stands for another net in the simulation")
 
 os.replace(out_path + ".part", out_path)

@@ -10,4 +10,8 @@ rename -hide sg13g2_*/w:* bondpad_70x70/w:*
 proc
 flatten -noscopeinfo
 opt_clean
-write_verilog -noattr @SIM@/flat.v
+
+# opt_clean drops the netlist's net names of the form _123_, and write_verilog would name the hidden wires in
+# that form too, so that such a name could stand for another net. The prefix keeps them apart, and
+# activity.py finds those nets by a cell pin on them.
+write_verilog -noattr -renameprefix hidden @SIM@/flat.v

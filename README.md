@@ -67,7 +67,7 @@ them.
 | Coverage at 90% of lines and branches | passes (3 of 3) | passes |
 
 Closed for release 1.1: every item of the sign-off command (signoff/pending is empty) and every target marked met above, the core utilization of 53% and the idle share among them.
-Open: the fast-corner hold margin (+0.007 ns, which the tidy stage's moves took from +0.020 ns), the idle share's margin (0.28 of a point), the instance count (112,880 against the plan's estimate of about 32,000), and the whole rebuild of cb584a8 from an empty build folder, which was not run (F13's stages up to routing come from d399b92, whose stage inputs cb584a8 leaves unchanged). The run records are under `runs/`.
+Open: the fast-corner hold margin (+0.007 ns, which the tidy stage's moves took from +0.020 ns), the idle share's margin (0.28 of a point), the figures of checks/power for releases 1.1 and 1.0 (power, IR maps and pad currents), which rest on activity files that gave about half of the netlist's pins another net's activity and were not measured again (runs/power.rst, Activity of nets that Yosys names), the instance count (112,880 against the plan's estimate of about 32,000), and the whole rebuild of cb584a8 from an empty build folder, which was not run (F13's stages up to routing come from d399b92, whose stage inputs cb584a8 leaves unchanged). The run records are under `runs/`.
 
 ## Release 1.0 (run F11)
 
