@@ -8,9 +8,11 @@ and it replaces the hub board's FPGA with the same pinout and report timing. The
 tester and the host software need. Pin functions, register fields and the outcome of requests that meet are
 specified in CIRT Ports and Registers, and the internal schedule and clocking in CIRT Specification.
 
-Each figure below names the run that produced it or the constraint file that sets it. Run F13 (RTL a102f4c; the
-flow of cb584a8, built in one folder from d399b92 up to routing, the ECO stage of c85bbc2 and the tidy stage,
-finish, GDS and sign-off of cb584a8) is release 1.1, the build of the sign-off run of record. Run F11 (the stages up
+Each figure below names the run that produced it or the constraint file that sets it. Run F14 (RTL of 1990d67,
+built in one folder from 1990d67 up to routing and by the flow of 43054b7 from the gates stage on, judged at
+94d665a) is release 1.2, the build of the sign-off run of record. Run F13 (RTL a102f4c; the flow of cb584a8, built
+in one folder from d399b92 up to routing, the ECO stage of c85bbc2 and the tidy stage, finish, GDS and sign-off of
+cb584a8) is release 1.1. Run F11 (the stages up
 to routing from a clean build of fb2042d, run F10, and the ECO stage, finish, GDS and sign-off of a09a18a) is
 release 1.0; figures of the earlier builds F4 (scripts 6642331), F6b and F9 of the same RTL are named as such.
 The state of the sign-off is given under Known limits and open items.
@@ -23,7 +25,7 @@ The ring holds 35 signal pads, six VDD and six VSS core supply pads, and four IO
 pads. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. Every pad carries a 70 × 70 um bond pad
 (``bondpad_70x70``) on TopMetal2, and the kit's pad fillers close the gaps between pads. The order below is the
 one that ``flow/cirt/pads.tcl`` places, and every position and centre was read back from the routed DEF of run
-F4; each centre equals that of run F11's finished database, and release 1.1 places the pads with the same
+F4; each centre equals that of run F11's finished database, and releases 1.1 and 1.2 place the pads with the same
 script, unchanged since.
 
 Positions count from south to north on the west and east sides, and from west to east on the north and south
@@ -122,9 +124,10 @@ feeds the core grid where those straps land on the ring (``[power]`` in ``signof
 supply pad must be bonded. Timing is analysed at three corners: 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at −40 C (fast). The specification allows
 a static drop of 2% per rail inside the chip at 1.25 times full load, and the board's own drop adds to it.
-Full-load power is 56.74 mW at the typical corner (checks/power) and 60.12 mW by sign-off's power item, with
-workload activity on the final netlist (run F13; 71.25 and 73.46 mW on run F11). At full load each core supply pad carries 2.96 to 11.05 mA (run F13, fed at the
-bond pads: checks/power's pad currents), under the third of a rail's current that each strap is sized for.
+Full-load power is 58.67 mW at the typical corner (checks/power) and 60.43 mW by sign-off's power item,
+with workload activity on the final netlist (run F14). At full load each core supply pad carries 3.10 to 11.57 mA
+(run F14, fed at the bond pads: checks/power's pad currents), under the third of a rail's current that each strap
+is sized for.
 
 
 Clocks
@@ -178,9 +181,9 @@ runs on the functional clocks (``sdc/mbist.sdc`` reads ``sdc/func.sdc``). With `
 ``ring_clk`` and ``clk_rpt`` domains take ``clk_core`` through the test clock multiplexers, and ``rpt_clk`` is then
 the inverse of ``clk_core``.
 
-The clock trees of run F13 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
-the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider. Run F11's
-``clk_core`` spanned 3.620 to 5.113 ns at the slow corner and 1.794 to 2.647 ns at fast.
+The clock trees of run F14 have the insertion delays below (``scripts/clock_report.tcl``), from the clock's pin to
+the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin through the divider. Run F13's
+``clk_core`` spanned 3.614 to 4.920 ns at the slow corner and 1.787 to 2.473 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -191,21 +194,21 @@ the register clock pins. For ``clk_rpt`` they run from the ``clk_core`` pin thro
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_core``
-     - 9,366
-     - 3.614 to 4.920
-     - 1.787 to 2.473
+     - 9,370
+     - 4.073 to 5.044
+     - 1.968 to 2.578
    * - ``win_clk``
      - 175
-     - 2.252 to 2.602
-     - 1.063 to 1.263
+     - 2.199 to 2.332
+     - 1.069 to 1.120
    * - ``ring_clk``
      - 94
-     - 2.189 to 2.575
-     - 1.175 to 1.346
+     - 2.203 to 2.599
+     - 1.182 to 1.364
    * - ``clk_rpt``
      - 72
-     - 5.862 to 5.888
-     - 2.688 to 2.703
+     - 6.076 to 6.101
+     - 2.853 to 2.863
 
 
 Resets
@@ -413,7 +416,7 @@ Each memory is marched over its own depth, 512 rows, or 256 for ``u_state``.
 
 Clearing ``port_reset`` or ``engine_reset`` during a run aborts it, sets ``mbist_done`` and keeps the failures
 found so far. ``rst_n`` stops a run and clears every flag. A MEM command during a run is refused. On the final
-netlists of runs F4, F9, F11 and F13, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck
+netlists of runs F4, F9, F11, F13 and F14, ``checks/mbist`` passes a clean run with all flags at 0, and a DOUT bit held stuck
 on any one memory sets that memory's flag alone.
 
 
@@ -474,8 +477,8 @@ The scan outputs are constrained for a strobe with up to 10 ns of setup before t
 Chains
 ------
 
-The chain order follows the placement, so the lengths are those of one build. Run F4 gave the lengths below, and
-runs F11's and F13's are the same; they count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``,
+The chain order follows the placement, so the lengths are those of one build. Run F14 gave the lengths below (runs
+F4, F11 and F13 had 1,208 on chains 0, 2 and 5 and 1,209 on the others); they count the tail flop. Its placement log prints them as ``scan: chain N holds M flops``,
 where M leaves out the tail. The flops of the smaller clock domains stand as one block inside a chain, between
 ``clk_core`` flops.
 
@@ -493,7 +496,7 @@ where M leaves out the tail. The flops of the smaller clock domains stand as one
      - ``win_data[0]``
      - ``u_core.scan_tail_q[0]``
      - ``rpt_data[0]``
-     - 1,208
+     - 1,209
      - 71 ``clk_rpt`` flops
    * - 1
      - ``win_data[1]``
@@ -505,7 +508,7 @@ where M leaves out the tail. The flops of the smaller clock domains stand as one
      - ``win_data[2]``
      - ``u_core.scan_tail_q[2]``
      - ``rpt_data[2]``
-     - 1,208
+     - 1,209
      - 169 ``win_clk`` flops
    * - 3
      - ``win_data[3]``
@@ -523,7 +526,7 @@ where M leaves out the tail. The flops of the smaller clock domains stand as one
      - ``win_data[5]``
      - ``u_core.scan_tail_q[5]``
      - ``rpt_data[5]``
-     - 1,208
+     - 1,209
      -
    * - 6
      - ``win_data[6]``
@@ -535,11 +538,11 @@ where M leaves out the tail. The flops of the smaller clock domains stand as one
      - ``win_data[7]``
      - ``u_core.scan_tail_q[7]``
      - ``rpt_data[7]``
-     - 1,209
+     - 1,210
      -
 
-Runs F4, F9, F11 and F13 hold 9,669 scan flops, all of them in the chains, and 16 plain synchronizer flops. On their
-final netlists ``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain
+Runs F4, F9, F11 and F13 hold 9,669 scan flops and run F14 9,673 (the window writer's four new flops), all of them
+in the chains, and 16 plain synchronizer flops. On their final netlists ``checks/scan`` shifts a pseudo-random pattern of one chain length and a flush through every chain
 at 25 MHz, and each chain delivers it unchanged after exactly its length. Only shift is constrained and
 simulated. The modes are func, shift and mbist (CIRT Specification, Test modes and MBIST), so no capture mode is
 constrained and no test patterns are generated.
@@ -551,7 +554,9 @@ Input sender
 The aggregator sends each window as 104 words on consecutive ``win_clk`` cycles with ``win_valid`` high, and
 leaves ``win_valid`` low only between windows. At the pins, data change between 1.0 and 5.9 ns after a rising
 edge of ``win_clk`` (``sdc/func.sdc``). At least one idle cycle between windows is advised, because it lets the
-chip frame again at the first window after a reset. The port has no flow control. A window that finds the pool
+chip frame again at the first window after a reset. Without gaps, framing after a reset returns at the second or
+third whole window, and a sender that repeats the sync code at the same sample word of every window can hold the
+chip on a false phase until it leaves an idle cycle (CIRT Ports and Registers, Framing). The port has no flow control. A window that finds the pool
 of 16 full is dropped whole and counted in DROP_COUNT. A full pool covers a pause of the engine of 21.7 us at
 line rate.
 
@@ -573,7 +578,7 @@ Hand-off views
 ``make views`` builds the hand-off views from the routed database: the GDS with seal ring and fill, the abstract
 LEF, Liberty at the slow, typical and fast corners (each from its own RC corner, without a driving cell on the
 clock ports), the netlist, SPEF at each corner and the SDC of each mode (func, shift and mbist), and reads the LEF
-and Liberty back against the netlist's ports. On runs F11 and F13 it ended in VIEWS PASS. The Liberty views carry no arcs
+and Liberty back against the netlist's ports. On runs F11, F13 and F14 it ended in VIEWS PASS. The Liberty views carry no arcs
 for ``rpt_data`` and ``rpt_valid``, since their clock is generated inside the chip: time the report port from the
 netlist, SPEF and SDC.
 
@@ -581,10 +586,10 @@ netlist, SPEF and SDC.
 Known limits and open items
 ===========================
 
-The design is signed off. The whole sign-off run of record of release 1.1, on run F13 at cb584a8, ended in SIGNOFF
+The design is signed off. The whole sign-off run of record of release 1.2, on run F14 at 94d665a, ended in SIGNOFF
 PASS in the modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at every
-corner, electrical, clocks and the die area among them; release 1.0 (run F11 at a09a18a) did the same. The items
-below are the limits of what was checked, with their figures from run F13 (release 1.0's, run F11, where named).
+corner, electrical, clocks and the die area among them; releases 1.0 (run F11) and 1.1 (run F13) did the same. The
+items below are the limits of what was checked, with their figures from run F14.
 
 .. list-table::
    :header-rows: 1
@@ -592,28 +597,34 @@ below are the limits of what was checked, with their figures from run F13 (relea
 
    * - Item
      - State
+   * - Idle power
+     - Not met: idle standard-cell power is 15.01% of full load against the 15% limit (checks/power on run F14,
+       activity with a 100 ps clock-to-Q, glitch power left out). Release 1.1's 14.72% rested on faulty activity
+       files and is void.
+   * - Core grid
+     - Metal5, which the Statement of Work names for the core grid, stands only over the SRAMs. The drop at 1.25
+       times full load is 0.25% per rail on the grid as built.
    * - Slack margins
-     - Met with little room: setup +0.045 ns at the slow corner in func and mbist, 170 endpoints under 0.3 ns; hold
-       +0.007 ns at the fast corner (F11: +0.015 ns, 193 endpoints, and +0.054 ns).
+     - Met with little room: setup +0.048 ns at the slow corner in func and mbist, and hold +0.052 ns at every
+       corner (F13: +0.045 ns and +0.007 ns).
    * - RC corners
      - The slow and fast corners use the kit's nominal extraction rules with capacitance scaled by 1.12 and 0.88,
        an estimate of the RC spread rather than corner rules.
    * - Netlist against RTL
-     - Passes; 804 of 32,443 compare points rest on 20,000 random cycles rather than a proof, and the comparison
+     - Passes; 801 of 32,455 compare points rest on 20,000 random cycles rather than a proof, and the comparison
        holds scan_en at 0.
    * - Clock spread
-     - ``clk_core`` insertion spans 3.61 to 4.92 ns at the slow corner, partly skew that the ECO stage adds for
-       setup; hold repair placed about 1,500 delay cells before routing.
-   * - Power
-     - Idle 14.72% of full load against the 15% limit, from zero-delay activity (glitch power left out).
+     - ``clk_core`` insertion spans 4.07 to 5.04 ns at the slow corner, partly skew that the ECO stage adds for
+       setup.
    * - Timed simulation
-     - Scan and MBIST with SDF delays at slow and fast pass on run F13, but Icarus makes no setup or hold checks, and the typical corner was not simulated.
+     - Scan and MBIST with SDF delays at slow and fast pass on run F14, but Icarus makes no setup or hold checks,
+       and the typical corner was not simulated.
    * - Mutants
-     - 26 of 30 caught, at the bar, on the same RTL and bench as release 1.0; the four survivors change nothing that
-       the pins can observe (run record Mutant survivors, Remaining survivors).
+     - 26 of 30 caught, at the bar. The four survivors change nothing that the pins can observe (run record Mutant
+       survivors, Remaining survivors).
    * - Size
-     - 112,880 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
+     - 113,671 cells routed against the planned estimate of about 32,000 instances, so the die is 3.2 mm square
        rather than the 2.77 mm of the plan.
 
-The report port meets its budget on run F13 (+0.825 ns setup at the slow corner, +7.660 ns hold at fast; F11: +0.798
-and +7.645 ns), and no SRAM pin breaks its slew limit (sign-off electrical 28 of 28).
+The report port meets its budget on run F14 (+0.308 ns setup at the slow corner, +7.710 ns hold at fast; F13: +0.825
+and +7.660 ns), and no SRAM pin breaks its slew limit (sign-off electrical 28 of 28).

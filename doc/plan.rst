@@ -1180,39 +1180,43 @@ command's default for power. The full-load power at the slow corner is reported 
 either budget.
 
 
-As built, release 1.1 (run F13)
+As built, release 1.2 (run F14)
 ===============================
 
-Run F13 is the database of release 1.1 (README, runs/release_1_1.rst): ``make signoff`` of d399b92 from an empty
-build folder at 12 threads up to routing, the ECO stage of c85bbc2 and the tidy stage, finish and GDS of cb584a8
-in the same folder. The figures below come from its database and its reports, and were measured by the named
-script. Release 1.0's figures follow in the next section.
+Run F14 is the database of release 1.2 (README, runs/release_1_2.rst): ``make gds`` of 1990d67 from an empty build
+folder at 12 threads up to routing, and the gates stage, ECO stage, tidy stage, finish and GDS of 43054b7 in the
+same folder. The figures below come from its database and its reports, and were measured by the named script.
+Release 1.1's figures (run F13) are in runs/release_1_1.rst, and release 1.0's follow in the next section.
 
 Floorplan
-   The die and core of release 1.0. Utilization is 53.0% of the core (53.02%: 112,880 cells, 1,642,549 um2 with the
-   tree, hold, repair, ECO and tidy cells; scripts/clock_report.tcl), against the 53% target. Tie cells are shared,
-   one for every eight tied pins in each 40 um square (1,986 cells against 8,999 one a pin).
+   The die and core of release 1.0. Utilization is 53.1% of the core (53.05%, 3,136 um2 above 53%), with 113,671
+   cells of 1,644,659 um2 including the tree, hold, repair and ECO cells (scripts/clock_report.tcl), against the 53%
+   target. Tie cells are shared, one for every eight tied pins in each 40 um square (1,971 cells against 9,003 one
+   a pin).
 
 Clock structure
    clk_core enters at its pad and feeds the root clock gates at the top of the register tree. The tree has
    sg13g2_buf_4 leaves of at most eight sinks within 60 um, sg13g2_buf_8 levels and a sg13g2_buf_16 root, with no
-   dummy loads. The tree stage balances the gated branches with delay cells; the tidy stage moved those of 111 of
-   the 112 gates behind their gates, so that they stop with the gates (the last stays in front, since its enable
-   has 0.033 ns of setup slack). At the slow corner the flops' insertion is 3.61 to 4.92 ns (mean 3.96, spread
-   1.31 ns; 1.79 to 2.47 ns at fast), win_clk 2.25 to 2.60 ns, ring_clk 2.19 to 2.58 ns and clk_rpt 5.86 to
-   5.89 ns (scripts/clock_report.tcl). The scan chains start at the core flop nearest their scan-in pads. Hold
-   repair placed 1,189 cells for func, 264 for the report crossings and 61 for shift before routing; the ECO stage
-   added 63 driver buffers, 34 clock-slew buffers and one skew chain.
+   dummy loads. The tree stage balances the gated branches with delay cells; the gates stage moved those of 112
+   gates behind their gates, 355 cells, so that they stop with the gates, and left three chains in front, whose
+   enables would keep under 0.3 ns of setup slack. At the slow corner the flops' insertion is 4.07 to 5.04 ns
+   (mean 4.40, spread 0.97 ns; 1.97 to 2.58 ns at fast), win_clk 2.20 to 2.33 ns, ring_clk 2.20 to 2.60 ns and
+   clk_rpt 6.08 to 6.10 ns (scripts/clock_report.tcl). The scan chains start at the core flop nearest their scan-in
+   pads. Hold repair placed 762 cells for func, 265 for the report crossings and 56 for shift before routing, and 51
+   after global route; the ECO stage added 43 driver buffers, 63 clock-slew buffers, 25 skew chains and delay cells
+   on 34 hold endpoints.
 
 Power grid
-   As release 1.0, and each core supply pad is strapped to its own ring (runs/supply_straps.rst); sign-off's feed
-   points stand where the straps land. At 1.25 times full load the static drop is 0.28% on VDD and 0.25% on VSS at
-   those feed points, and 0.28% and 0.26% fed at the bond pads, where each pad carries 2.96 to 11.05 mA at full
-   load (checks/power on run F13).
+   As release 1.1: Metal1 follow-pins, TopMetal1 and TopMetal2 straps and ring, Metal5 over the SRAMs only, and each
+   core supply pad strapped to its own ring (runs/supply_straps.rst); sign-off's feed points stand where the straps
+   land. At 1.25 times full load the static drop is 0.249% on VDD and 0.247% on VSS at those feed points, and
+   0.255% and 0.263% fed at the bond pads, where each pad carries 3.10 to 11.57 mA at full load (checks/power on
+   run F14). Metal5 in the core grid, which the Statement of Work names, is not built (Power, above).
 
 Power
-   Full load 56.74 mW at the typical corner (standard cells 37.04 mW, 15.46 of it the clock network), idle 14.72%
-   and one anchor 37.11% of full load (checks/power on run F13, zero-delay activity).
+   Full load 58.67 mW at the typical corner (standard cells 38.94 mW, 15.91 of it the clock network), idle 15.01%
+   of full load, over the 15% limit, and one anchor 37.37% (checks/power on run F14, activity with a 100 ps
+   clock-to-Q on every flop, pins read from their own cell pins).
 
 
 As built, release 1.0 (run F11)

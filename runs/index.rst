@@ -296,6 +296,17 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - 106,357
      - 1.628
      - release_1_1.rst
+   * - F14
+     - 1990d67 up to routing (make gds from an empty build folder, 12 threads); gates stage, ECO stage, tidy stage, finish and GDS of 43054b7, and the sign-off of record at 94d665a, in the same folder
+     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed (a first pass at 1990d67, with the delay-cell moves after the ECO stage, ended with 34 hold misses at slow and one setup miss in the tidy stage's timing)
+     - +0.048 (sign-off, func and mbist, slow)
+     - 0
+     - +0.052 (sign-off, every mode, slow and fast)
+     - 0
+     - 0 router violations; tidy rule check 0 markers; sign-off routing 6 of 6; sign-off DRC 3 of 3 and LVS 25 of 25
+     - 113,671
+     - 1.645
+     - release_1_2.rst (run F14); picture layout_f14.png
    * - F13
      - d399b92 up to routing (make signoff from an empty build folder, 12 threads); ECO stage at c85bbc2; tidy stage, finish, GDS and the sign-off of record at cb584a8, in the same folder
      - tidy stage, finish, GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed (a first sign-off before the tidy stage failed routing on one TopMetal1 spacing and was stopped before lvs, drc and goals ended)
@@ -321,7 +332,8 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
 
 Records of the project's own checks and hand-off items on a finished database, outside the table: signoff_f11.rst
 (runs F10 and F11: sign-off, checks, power, IR, timed simulations and views of release 1.0's database),
-release_1_1.rst (release 1.1's flow changes, trials T1 to T3, run F13, its tidy stage, the sign-off of record,
+release_1_2.rst (release 1.2's writer change and gates stage, run F14, the sign-off of record, checks, power, IR,
+pad currents, timed simulations and views), release_1_1.rst (release 1.1's flow changes, trials T1 to T3, run F13, its tidy stage, the sign-off of record,
 checks, power, IR, pad currents, timed simulations and views),
 signoff_f9.rst (run F9's checks, power, IR, timed simulations and views), views.rst (hand-off views, F4 and F6b), power.rst
 (full-load, idle and one-anchor power, F4, and the bench's verdict with a clock-to-Q on F14's synthesis),
@@ -333,5 +345,6 @@ widths, feed points, IR and pad currents before and after, and the current-densi
 area_by_class.rst (standard-cell area by class on run A0, main's flow of c9d7d94 to global route, and trials A1 to
 A4 on what could take the area above 53% out).
 
-runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F13, at cb584a8; release 1.0's
-figures of run F11 are quoted in signoff_f11.rst) and committed as written.
+runs/signoff.csv is written by the sign-off command's ``signoff run --record`` (run F14, at 94d665a; release 1.1's
+figures of run F13 are quoted in release_1_1.rst and release 1.0's of run F11 in signoff_f11.rst) and committed as
+written.

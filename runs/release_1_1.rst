@@ -242,7 +242,7 @@ At cb584a8, in F13's build folder, ``make gds`` ran finish and GDS after the tid
 ``signoff run signoff/cirt.toml -D flow=build/flow -j 12 --record --out build/signoff`` and ``make
 current-density``, as ``make signoff`` runs them; ``make checks`` (``FLOW_THREADS=3``, ``POWER_THREADS=2``) ran
 beside the sign-off instead of after it, and ``make views`` (one thread) too. Its lines, as printed (notes
-left out; runs/signoff.csv holds the recorded figures):
+left out; runs/signoff.csv as committed in f1184cc holds the recorded figures):
 
 .. code-block:: text
 

@@ -6,16 +6,76 @@ stored reference for its tag and anchor, merges it into that reference, updates 
 clock-offset filter and reports arrival time and quality on an 8-bit port. It is built in IHP SG13G2 at
 115.2 MHz as one flat level, `cirt_chip`: 55 pads around a core with eleven SRAM macros.
 
-![Routed layout of run F13, release 1.1: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout_f13.png)
+![Routed layout of run F14, release 1.2: pads, SRAMs (violet), standard cells (green), drawn by scripts/picture.py](runs/layout_f14.png)
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
 | 1.1 | cb584a8 (the flow whose stages built F13's database; records in the commits after it) | F13 | SIGNOFF PASS, 29 checks passed (runs/release_1_1.rst, Sign-off of record) |
+| 1.2 | 94d665a (the RTL, flow and checks that built and judged F14; records in the commits after it) | F14 | SIGNOFF PASS, 29 checks passed (runs/release_1_2.rst, Sign-off of record) |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
-the same commit where the repository's tags were fetched; a clone without tags builds it by the commit. Release 1.1
-is built the same way from cb584a8.
+the same commit where the repository's tags were fetched; a clone without tags builds it by the commit. Releases
+1.1 and 1.2 are built the same way from cb584a8 and 94d665a.
+
+## Release 1.2 (run F14)
+
+Release 1.2 changes the window writer after the RTL freeze: a window framed by the history rule, and each window
+locked after it until a word follows a gap, commits only when the next word is the sync code or follows a gap, or
+after three core cycles without a word (CIRT Ports and Registers, Framing). Legal gapless traffic with a reset
+inside a window no longer commits a false window; the resets run of the bench checks it with `rst_n` and with
+`port_reset`, and fails on the writer before the change. The clock gates' delay-cell moves now run in a gates stage
+ahead of the ECO stage, and the power check runs its bench with a 100 ps clock-to-Q, fails when the bench fails,
+and reads each pin's activity from its own cell pin (runs/power.rst). The die, floorplan, pads and power grid are
+release 1.1's.
+
+Run F14 is a whole new layout: `make gds` of 1990d67 from an empty build folder at 12 threads through the route
+stage, then the gates stage, ECO stage, tidy stage, finish and GDS of 43054b7 in the same folder, whose stage
+inputs up to routing equal 1990d67's. The whole `signoff run --record` (12 jobs), `make current-density` and
+`make checks` ran on it at 94d665a, whose flow is 43054b7's. No ECO script or metal patch outside the flow's stages
+is applied to it. Every figure below is F14's unless it names another run.
+
+| Target (Statement of Work) | Release 1.2 (F14, 94d665a) | Release 1.1 (F13, cb584a8) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 checks passed, none failed, in func, shift and mbist; signoff/pending is empty | SIGNOFF PASS, 29 checks |
+| Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | met: setup +0.048 ns in func and mbist at slow (sign-off slack 57 of 57; `u_core.scan_tail_q[6]/D` from `win_data[6]`), +0.389 typical, +0.399 fast; 199 endpoints under 0.3 ns at slow (tidy stage's timing) | +0.045 ns; 170 endpoints under 0.3 ns |
+| Hold at every corner | met: worst +0.052 ns at fast (every mode, `u_tracker.entry_delay_valid[45]` from `u_tracker.queue_shift[0][6]`), +0.052 ns at slow, +0.055 ns at typical | +0.0066 ns fast, +0.038 ns slow |
+| Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | met: report port +0.308 ns setup at slow (`rpt_data[0]`), +7.710 ns hold at fast; input hold +0.078 ns (`win_data[15]`, slow); `ring_dout` hold +2.626 ns (fast); port budgets, sdc and constrained pass | report +0.825 ns, +7.660 ns; input hold +0.332 ns; ring +2.663 ns |
+| Modes func, shift (25 MHz), mbist | one SDC each, all three timed at slow, typical and fast in sign-off | the same |
+| Slew, capacitance and fanout within Liberty's and the SDC's limits | met: sign-off electrical 28 of 28 | 28 of 28 |
+| Die outline of RTL freeze, at most 10,220,000 um2 | met: the die of release 1.0, 3,195.36 x 3,197.88 um, 10,218,378 um2 (sign-off goals 3 of 3) | met, 3 of 3 |
+| Core grid on Metal5, TopMetal1 and TopMetal2 | not met: Metal1 follow-pins, TopMetal1 and TopMetal2 straps and ring; Metal5 only over the SRAMs, because Metal5 runs horizontally like the follow-pins and Metal5 straps over the rows blocked the via stacks from Metal1 to TopMetal1 (flow/cirt/pdn.tcl). Static drop on the grid as built at 1.25 times full load: VDD 0.249%, VSS 0.247% at sign-off's feed points, 0.255% and 0.263% fed at the bond pads (checks/power); sign-off ir 2 of 2 | the same grid, not listed as a miss |
+| Core utilization 53% | 53.1% (53.05%: 113,671 cells, 1,644,659 um2, 3,136 um2 above 53%; scripts/clock_report.tcl) | 53.0% (53.02%) |
+| About 32,000 placed instances (estimate) | 113,671 cells routed; the datapath at one update per 72 cycles needs far more than the estimate | 112,880 |
+| Throughput: one update per 72 cycles; latency at most 200 core cycles | 72 cycles and 194 cycles (bench capacity and latency runs, sign-off bench and goals; counted from the `win_clk` edge that samples the last word, 195 from the edge that launches it); a window framed by the history rule with an idle line after it, 195 cycles (resets run) | 72 and 194 cycles |
+| Full-load power | 58.67 mW at typical: standard cells 38.94 (15.91 of it clock network), SRAMs 8.54, pads 11.20; 48.43 mW at slow (checks/power, bench passed, 100 ps clock-to-Q); sign-off power passes (5 of 5), 60.43 mW from its own simulation | 56.74 mW, on activity files that gave about half of the pins another net's activity (not measured again) |
+| Idle standard-cell power at most 15% of full load | **not met: 15.01%** (5.84 of 38.94 mW), 0.01 of a point over; 2.3 mW of the idle clock power is the ungated register tree and the ECO stage's clock-slew buffers (runs/release_1_2.rst) | 14.72%, on the faulty activity files |
+| One anchor at most 40% of full-load core power | met: 37.37% | 37.11%, on the faulty activity files |
+| Supply pads strapped to the ring | every core supply pad; each pad's current at full load 3.10 to 11.57 mA, the sum of each rail's pads equal to the rail's current | 2.96 to 11.05 mA |
+| Supply current density at 1.25 times full load | passes on sign-off's per-segment currents (`make current-density`): highest use 15.6% (VSS Metal1 follow-pins), ring 4.2%, pad straps 1.2% | 15.3% |
+| At least 90% of flops behind clock gates | 97.07% (9,405 of 9,689 flops, checks/clock_gating) | 97.11% |
+| Scan: eight chains, win_data to rpt_data | 8 chains of 1,209 flops (chain 7 1,210) shift a pattern unchanged (zero delay, checks/scan); with SDF delays at slow and at fast the same (rpt_data 7.98 to 9.47 ns after clk_core at slow, 3.18 to 3.94 ns at fast) | the same, 1,208 or 1,209 flops |
+| MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay, checks/mbist); with SDF delays at slow and fast, all three groups, stuck bits on memories 0, 2, 9 and 10, each flags its memory alone | the same, and with SDF delays |
+| No control output unknown after reset | passes on the final netlist (checks/fourstate) | passes |
+| Clock insertion delay, slow corner | clk_core 4.073 to 5.044 ns (mean 4.395, spread 0.972 ns), win_clk 2.199 to 2.332, ring_clk 2.203 to 2.599, clk_rpt 6.076 to 6.101 ns; at fast clk_core 1.968 to 2.578 ns (scripts/clock_report.tcl) | clk_core 3.614 to 4.920 ns (spread 1.306) |
+| Clock-pin slew at most 150 ps at typical | met: sign-off clocks 27 of 27 | 27 of 27 |
+| DRC and LVS clean, GDS with seal ring and fill | met: DRC passes (3 of 3 in 6,323 s: the kit's decks, density rules included, report nothing outside the black boxes; 756 markers where a bond pad meets its I/O cell are not counted, as in the earlier releases) and LVS passes (25 of 25); antenna, grid, macros and routing (6 of 6) pass | DRC 3 of 3, LVS 25 of 25 |
+| Netlist matches the RTL | met: rtl 7 of 7 (801 of 32,455 compare points rest on 20,000 random cycles, not a proof); equiv 6 of 6 (scan_en = 0) | rtl 7 of 7 (804 points on random cycles) |
+| Mutants caught at least 26 of 30 | met: 26 of 30, at the bar (sign-off mutants 2 of 2; survivors 17, 19, 20 and 29 as before, runs/mutants.rst) | 26 of 30 |
+| Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS (built and read back, not committed); the Liberty views carry no arcs for the report port's data outputs | VIEWS PASS |
+| Coverage at 90% of lines and branches | passes (3 of 3) | passes |
+
+Closed for release 1.2: the false window after a reset in gapless traffic (the writer change, with the resets
+run's test that fails on the writer before it), the power check's own verdict (its bench passes with the 100 ps
+clock-to-Q and the check fails when a run fails; no report fault remains, runs/power.rst), the hold margin (+0.052
+ns at fast, against +0.007 ns in release 1.1), every item of the sign-off command (SIGNOFF PASS, signoff/pending is
+empty) and every target marked met above.
+Open: the idle share, 15.01% against the 15% limit, measured for the first time with correct activity; Metal5 in
+the core grid, which is not built; the core utilization, 53.05% against 53%; the instance count (113,671 against the
+plan's estimate of about 32,000); the power figures of releases 1.0 and 1.1, which rest on the faulty activity
+files and were not measured again; and the whole rebuild of 94d665a from an empty build folder, which was not run
+(F14's stages up to routing come from 1990d67, whose stage inputs 94d665a leaves unchanged). The run records are
+under `runs/`.
 
 ## Release 1.1 (run F13)
 
@@ -154,7 +214,7 @@ Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit with its SRAM and I/O libra
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make signoff` | every stage to GDS, the whole sign-off run, then `make checks`; `FLOW_BUILD=folder` builds elsewhere |
 | `make checks` | the project's own checks on the final netlist and database |
-| `make eco` | the ECO stage on the routed database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
+| `make eco` | the ECO stage on the gates stage's database, judged on its extracted parasitics with each mode and corner timed in a session of its own: driver buffers on nets at or over 90% of a slew or capacitance limit, clock buffers beside far clock sinks, later clocks for setup endpoints by chains on their registers' clock pins, delay cells for hold, then an incremental route of the touched nets and a second round where misses remain |
 | `make gates` | the gates stage on the routed database, ahead of the ECO stage: each clock gate's balancing delay cells move behind the gate where its enables keep 0.3 ns of setup slack in every mode |
 | `make tidy` | the tidy stage on the ECO stage's database: the router's rule check over the whole die, with the nets of each marker between signal nets routed again; then every mode at both corners on a fresh extraction |
 | `make timing` | timing of the final database in each mode at each corner, on the extraction that sign-off uses |
