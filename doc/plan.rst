@@ -1053,7 +1053,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a102f4c. After freeze an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. The measured areas and the outline that the floorplan derives from them
+failing test, written in its commit. The one change since, at 1990d67, is the window writer's held commit of a
+window whose phase is unproven (CIRT Ports and Registers, Framing), which release 1.2 carries. The measured areas and the outline that the floorplan derives from them
 are these (run F1 in the run table).
 
 .. list-table::
