@@ -312,7 +312,7 @@ def filter_update(state, measurement, tau, config):
     p11p = sat32(state.p11 + config.filter_q1 * tau)
     x0p = sat32(state.x0 + mul(state.x1, tau, 8))
 
-    # gain, S below 1 is read as 1 (unreachable with nonnegative covariance)
+    # gain, S below 1 is read as 1 (FILTER_R = 0 with a predicted P00 of 0 reaches it)
     s = max(1, sat32(p00p + config.filter_r))
     e2 = msb(s) - 15
     m = s >> e2 if e2 >= 0 else s << -e2
