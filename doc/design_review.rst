@@ -154,9 +154,11 @@ A second review of the plan found four further cases. The outcome column gives t
        sync code. Gaps are allowed only between windows, and the pad capture registers are not reset, so the idle
        flag reflects the line across the reset. A window that the history rule starts, and each window locked
        after it until a word follows a gap, commits only when the next word is the sync code or follows a gap,
-       and is discarded otherwise, so a sync-valued sample at the same word of two windows after the reset starts
-       a false window that is never committed. A false window is still committed after a gap inside a window
-       directly before a sync-valued sample (a protocol break), and after a reset in traffic without gaps where
-       every window carries the sync code at the same sample word, which no framing rule can tell from the true
-       phase (CIRT Ports and Registers, Framing).
+       and is discarded otherwise, so a sync-valued sample at the same word of the cut window and the next whole
+       window, and not of the window after them, starts a false window that is never committed. A false window is
+       still committed after a gap inside a window directly before a sync-valued sample (a protocol break), and
+       after a reset in traffic without gaps where the cut window and at least the next two windows carry the
+       sync code at the same sample word: each window of that run from the second whole one on is replaced by a
+       false window, without a framing error, until the first window without that word or an idle cycle ends the
+       run with SYNC_ERRORS counting 1 (CIRT Ports and Registers, Framing).
      - resets run (its false-phase part, with ``rst_n`` and ``port_reset``), the model's framing tests

@@ -551,14 +551,17 @@ constrained and no test patterns are generated.
 Input sender
 ============
 
-The aggregator sends each window as 104 words on consecutive ``win_clk`` cycles with ``win_valid`` high, and
-leaves ``win_valid`` low only between windows. At the pins, data change between 1.0 and 5.9 ns after a rising
-edge of ``win_clk`` (``sdc/func.sdc``). At least one idle cycle between windows is advised, because it lets the
-chip frame again at the first window after a reset. Without gaps, framing after a reset returns at the second or
-third whole window, and a sender that repeats the sync code at the same sample word of every window can hold the
-chip on a false phase until it leaves an idle cycle (CIRT Ports and Registers, Framing). The port has no flow control. A window that finds the pool
-of 16 full is dropped whole and counted in DROP_COUNT. A full pool covers a pause of the engine of 21.7 us at
-line rate.
+The aggregator sends each window as 104 words on consecutive ``win_clk`` cycles with ``win_valid`` high, and leaves
+``win_valid`` low only between windows. At the pins, data change between 1.0 and 5.9 ns after a rising edge of
+``win_clk`` (``sdc/func.sdc``). At least one idle cycle between windows is advised, because it lets the chip frame
+again at the first window after a reset. Without gaps, framing after a reset returns at the second whole window.
+Where the window that the reset cut and the next whole window carry the sync code at the same sample word, it
+returns at the window after the first one without the sync code at that word, or at the first window after an idle
+cycle if that comes first: at the third whole window where only those two carry it. Where the cut window and at
+least the next two windows carry it, each window of that run from the second whole one on is replaced by a false
+window, whose report and entry and tag updates are wrong, and no framing error is counted until the run ends (CIRT
+Ports and Registers, Framing). The port has no flow control. A window that finds the pool of 16 full is dropped
+whole and counted in DROP_COUNT. A full pool covers a pause of the engine of 21.7 us at line rate.
 
 
 Report receiver

@@ -195,19 +195,32 @@ than a proven one.
 After a reset that landed inside a window, a sample word equal to the sync code in the rest of that window starts
 no window, because the rest follows without a gap and the history no longer holds the window's sync word. In traffic
 without gaps the next whole window is not taken either, since its sync word has neither a gap nor an earlier sync
-code 104 words before it, and framing returns with the second whole window after the reset. Where the cut window
-and the next one both carry the sync code at the same sample word, that word of the next window starts a false
-window under the history rule. It ends one word before the same position in the following window and is held. When
-the word there is not the sync code, the false window is discarded, SYNC_ERRORS counts 1 and framing returns with
-the third whole window after the reset. No report comes from the false window.
+code 104 words before it, and framing returns with the second whole window after the reset.
+
+Where the cut window carries the sync code at a sample word that the port takes after the reset, and the first
+whole window carries it at the same sample word, that word of the first whole window starts a false window under
+the history rule. It ends one word before the same position in the following window and is held, and the word
+there decides it:
+
+* The next window does not carry the sync code there: the false window is discarded, SYNC_ERRORS counts 1 and
+  framing returns with the third whole window after the reset. No report comes from the false window.
+* The next window carries it too: the held false window meets the sync code and is committed, and that word starts
+  the next false window, locked after it. So where the cut window and at least the next two windows carry the sync
+  code at the same sample word, each window of the run from the second whole one on is replaced by a false window,
+  without a framing error. The first window without that word ends the run: its false window is discarded,
+  SYNC_ERRORS counts 1, and framing returns with the window after it.
+
+An idle cycle also ends the run: the open false window is abandoned as a framing error, SYNC_ERRORS counts 1, and
+the window after the idle cycle is framed. The first whole window after the reset is lost without a report, and so
+is the first window without that word where it ends the run; no window after an idle cycle that ends the run is
+lost.
 
 A false window is committed in two cases. A sender that breaks the protocol with a gap inside a window, directly
-before a sample word equal to the sync code, makes that word start one. After a reset in traffic without gaps, a
-sender that repeats the sync code at the same sample word of every window makes two phases that no framing rule
-can tell apart. The chip then stays locked to the false phase, commits a false window for each window sent and
-counts no framing error, until the sender leaves an idle cycle. The reports and the entry and tag updates of false
-windows are wrong. A sender that leaves at least one idle cycle between windows is framed at the first window after
-every reset.
+before a sample word equal to the sync code, makes that word start one. After a reset in traffic without gaps, a run
+of the cut window and at least the next two windows with the sync code at the same sample word commits one for each
+window of the run from the second whole one on, as above. The reports and the entry and tag updates of false windows
+are wrong. A sender that leaves at least one idle cycle between windows is framed at the first window after every
+reset.
 
 Drops
 -----

@@ -22,12 +22,13 @@ the same commit where the repository's tags were fetched; a clone without tags b
 
 Release 1.2 changes the window writer after the RTL freeze: a window framed by the history rule, and each window
 locked after it until a word follows a gap, commits only when the next word is the sync code or follows a gap, or
-after three core cycles without a word (CIRT Ports and Registers, Framing). Legal gapless traffic with a reset
-inside a window no longer commits a false window; the resets run of the bench checks it with `rst_n` and with
-`port_reset`, and fails on the writer before the change. The clock gates' delay-cell moves now run in a gates stage
-ahead of the ECO stage, and the power check runs its bench with a 100 ps clock-to-Q, fails when the bench fails,
-and reads each pin's activity from its own cell pin (runs/power.rst). The die, floorplan, pads and power grid are
-release 1.1's.
+after three core cycles without a word (CIRT Ports and Registers, Framing). Gapless traffic with a reset inside a
+window, where the cut window and the next carry the sync code at the same sample word, no longer commits a false
+window; the resets run of the bench checks it with `rst_n` and with `port_reset`, and fails on the writer before the
+change. Where at least the next two windows carry it too, false windows are still committed until the run ends. The
+clock gates' delay-cell moves now run in a gates stage ahead of the ECO stage, and the power check runs its bench
+with a 100 ps clock-to-Q, fails when the bench fails, and reads each pin's activity from its own cell pin
+(runs/power.rst). The die, floorplan, pads and power grid are release 1.1's.
 
 Run F14 is a whole new layout: `make gds` of 1990d67 from an empty build folder at 12 threads through the route
 stage, then the gates stage, ECO stage, tidy stage, finish and GDS of 43054b7 in the same folder, whose stage
@@ -65,17 +66,17 @@ is applied to it. Every figure below is F14's unless it names another run.
 | Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS (built and read back, not committed); the Liberty views carry no arcs for the report port's data outputs | VIEWS PASS |
 | Coverage at 90% of lines and branches | passes (3 of 3) | passes |
 
-Closed for release 1.2: the false window after a reset in gapless traffic (the writer change, with the resets
-run's test that fails on the writer before it), the power check's own verdict (its bench passes with the 100 ps
-clock-to-Q and the check fails when a run fails; no report fault remains, runs/power.rst), the hold margin (+0.052
-ns at fast, against +0.007 ns in release 1.1), every item of the sign-off command (SIGNOFF PASS, signoff/pending is
-empty) and every target marked met above.
-Open: the idle share, 15.01% against the 15% limit, measured for the first time with correct activity; Metal5 in
-the core grid, which is not built; the core utilization, 53.05% against 53%; the instance count (113,671 against the
-plan's estimate of about 32,000); the power figures of releases 1.0 and 1.1, which rest on the faulty activity
-files and were not measured again; and the whole rebuild of 94d665a from an empty build folder, which was not run
-(F14's stages up to routing come from 1990d67, whose stage inputs 94d665a leaves unchanged). The run records are
-under `runs/`.
+Closed for release 1.2: the false window after a reset in gapless traffic where the cut window and the next carry
+the sync code at the same sample word (the writer change, with the resets run's test that fails on the writer before
+it), the power check's own verdict (its bench passes with the 100 ps clock-to-Q and the check fails when a run
+fails; no report fault remains, runs/power.rst), the hold margin (+0.052 ns at fast, against +0.007 ns in release
+1.1), every item of the sign-off command (SIGNOFF PASS, signoff/pending is empty) and every target marked met above.
+Open: the idle share, 15.01% against the 15% limit, measured for the first time with correct activity; Metal5 in the
+core grid, which is not built; the core utilization, 53.05% against 53%; the instance count (113,671 against the
+plan's estimate of about 32,000); the power figures of releases 1.0 and 1.1, which rest on the faulty activity files
+and were not measured again; and the whole rebuild of 94d665a from an empty build folder, which was not run (F14's
+stages up to routing come from 1990d67, whose stage inputs 94d665a leaves unchanged). The run records are under
+`runs/`.
 
 ## Release 1.1 (run F13)
 
