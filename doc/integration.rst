@@ -589,10 +589,14 @@ netlist, SPEF and SDC.
 Known limits and open items
 ===========================
 
-The design is signed off. The whole sign-off run of record of release 1.2, on run F14 at 94d665a, ended in SIGNOFF
-PASS in the modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at every
-corner, electrical, clocks and the die area among them; releases 1.0 (run F11) and 1.1 (run F13) did the same. The
-items below are the limits of what was checked, with their figures from run F14.
+The design is not signed off. The whole sign-off run of record of release 1.2, on run F14 at 94d665a, ended in
+SIGNOFF PASS in the modes func, shift and mbist, with 29 checks passed and none failed, DRC, LVS, rtl, slack at
+every corner, electrical, clocks and the die area among them; the sign-off runs of releases 1.0 (run F11) and 1.1
+(run F13) did the same. The Statement of Work signs the design off only when the project's own scripts pass as well,
+and checks/power fails on run F14: idle standard-cell power is 15.01% of full load against the 15% limit. The miss
+stands in signoff/pending under the key power until a run meets the limit. The power figures of releases 1.0 and 1.1
+rest on faulty activity files and were not measured again. The items below are the limits of what was checked, with
+their figures from run F14.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +605,9 @@ items below are the limits of what was checked, with their figures from run F14.
    * - Item
      - State
    * - Idle power
-     - Not met: idle standard-cell power is 15.01% of full load against the 15% limit (checks/power on run F14,
-       activity with a 100 ps clock-to-Q, glitch power left out). Release 1.1's 14.72% rested on faulty activity
-       files and is void.
+     - Not met, so the design is not signed off: idle standard-cell power is 15.01% of full load against the 15%
+       limit (checks/power on run F14, activity with a 100 ps clock-to-Q, glitch power left out; signoff/pending,
+       row power). Release 1.1's 14.72% rested on faulty activity files and is void.
    * - Core grid
      - Metal5, which the Statement of Work names for the core grid, stands only over the SRAMs. The drop at 1.25
        times full load is 0.25% per rail on the grid as built.

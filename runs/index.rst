@@ -298,7 +298,7 @@ without fill, with the macros' 1.594 mm2 on top. Overflow and DRC count are give
      - release_1_1.rst
    * - F14
      - 1990d67 up to routing (make gds from an empty build folder, 12 threads); gates stage, ECO stage, tidy stage, finish and GDS of 43054b7, and the sign-off of record at 94d665a, in the same folder
-     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed (a first pass at 1990d67, with the delay-cell moves after the ECO stage, ended with 34 hold misses at slow and one setup miss in the tidy stage's timing)
+     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed (a first pass at 1990d67, with the delay-cell moves after the ECO stage, ended with 34 hold misses at slow and one setup miss in the tidy stage's timing); checks/power fails the idle share (15.01% against 15%, pending row power), so not signed off
      - +0.048 (sign-off, func and mbist, slow)
      - 0
      - +0.052 (sign-off, every mode, slow and fast)

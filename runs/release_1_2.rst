@@ -161,7 +161,8 @@ runs passed the bench (idle, anchor 32 of 32 reports, workload 384 of 384). Typi
    PASS one anchor's core power 37.37% of full load, limit 40%
    POWER FAIL
 
-The idle share misses the limit by 0.01 of a point. Release 1.1's 14.72% came from activity files that gave about
+The idle share misses the limit by 0.01 of a point, so the design is not signed off although the command's verdict
+is SIGNOFF PASS; the miss stands in signoff/pending under the key ``power`` with this figure. Release 1.1's 14.72% came from activity files that gave about
 half of the netlist's pins another net's activity (runs/power.rst, Activity of nets that Yosys names), so the two
 figures are not comparable, and F13 was not measured again. ``scripts/clock_power_cells.tcl`` on the idle run's
 activity gives 4.603 of the 5.844 mW to clock cells:

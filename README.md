@@ -12,7 +12,7 @@ clock-offset filter and reports arrival time and quality on an 8-bit port. It is
 |---|---|---|---|
 | 1.0 | d9e83f5 (flow and figures of a09a18a, which d9e83f5 leaves unchanged) | F11 | SIGNOFF PASS, 29 checks passed (runs/signoff_f11.rst) |
 | 1.1 | cb584a8 (the flow whose stages built F13's database; records in the commits after it) | F13 | SIGNOFF PASS, 29 checks passed (runs/release_1_1.rst, Sign-off of record) |
-| 1.2 | 94d665a (the RTL, flow and checks that built and judged F14; records in the commits after it) | F14 | SIGNOFF PASS, 29 checks passed (runs/release_1_2.rst, Sign-off of record) |
+| 1.2 | 94d665a (the RTL, flow and checks that built and judged F14; records in the commits after it) | F14 | SIGNOFF PASS, 29 checks passed (runs/release_1_2.rst, Sign-off of record); not signed off: checks/power fails the idle share, 15.01% against 15% (signoff/pending, row `power`) |
 
 Release 1.0 is built by `git checkout d9e83f5` and `make signoff` into an empty build folder. A tag `v1.0` marks
 the same commit where the repository's tags were fetched; a clone without tags builds it by the commit. Releases
@@ -38,7 +38,7 @@ is applied to it. Every figure below is F14's unless it names another run.
 
 | Target (Statement of Work) | Release 1.2 (F14, 94d665a) | Release 1.1 (F13, cb584a8) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 checks passed, none failed, in func, shift and mbist; signoff/pending is empty | SIGNOFF PASS, 29 checks |
+| Sign-off | not signed off: the command ends in SIGNOFF PASS, 29 checks passed, none failed, in func, shift and mbist, but the Statement of Work also needs the project's scripts to pass, and checks/power fails the idle share; signoff/pending holds that one row, `power`, until a run meets the limit | SIGNOFF PASS, 29 checks |
 | Core clock 115.2 MHz (8.68 ns) at the slow corner with 5% OCV and 0.26 ns uncertainty | met: setup +0.048 ns in func and mbist at slow (sign-off slack 57 of 57; `u_core.scan_tail_q[6]/D` from `win_data[6]`), +0.389 typical, +0.399 fast; 199 endpoints under 0.3 ns at slow (tidy stage's timing) | +0.045 ns; 170 endpoints under 0.3 ns |
 | Hold at every corner | met: worst +0.052 ns at fast (every mode, `u_tracker.entry_delay_valid[45]` from `u_tracker.queue_shift[0][6]`), +0.052 ns at slow, +0.055 ns at typical | +0.0066 ns fast, +0.038 ns slow |
 | Input port 5.9 ns max, 1.0 ns min; report port 7.8 ns into 10 pF; ring 40 ns | met: report port +0.308 ns setup at slow (`rpt_data[0]`), +7.710 ns hold at fast; input hold +0.078 ns (`win_data[15]`, slow); `ring_dout` hold +2.626 ns (fast); port budgets, sdc and constrained pass | report +0.825 ns, +7.660 ns; input hold +0.332 ns; ring +2.663 ns |
@@ -70,13 +70,13 @@ Closed for release 1.2: the false window after a reset in gapless traffic where 
 the sync code at the same sample word (the writer change, with the resets run's test that fails on the writer before
 it), the power check's own verdict (its bench passes with the 100 ps clock-to-Q and the check fails when a run
 fails; no report fault remains, runs/power.rst), the hold margin (+0.052 ns at fast, against +0.007 ns in release
-1.1), every item of the sign-off command (SIGNOFF PASS, signoff/pending is empty) and every target marked met above.
-Open: the idle share, 15.01% against the 15% limit, measured for the first time with correct activity; Metal5 in the
-core grid, which is not built; the core utilization, 53.05% against 53%; the instance count (113,671 against the
-plan's estimate of about 32,000); the power figures of releases 1.0 and 1.1, which rest on the faulty activity files
-and were not measured again; and the whole rebuild of 94d665a from an empty build folder, which was not run (F14's
-stages up to routing come from 1990d67, whose stage inputs 94d665a leaves unchanged). The run records are under
-`runs/`.
+1.1), every item of the sign-off command (SIGNOFF PASS) and every target marked met above.
+Open: sign-off itself, since checks/power fails the idle share, 15.01% against the 15% limit, measured for the first
+time with correct activity (signoff/pending, row `power`); Metal5 in the core grid, which is not built; the core
+utilization, 53.05% against 53%; the instance count (113,671 against the plan's estimate of about 32,000); the power
+figures of releases 1.0 and 1.1, which rest on the faulty activity files and were not measured again; and the whole
+rebuild of 94d665a from an empty build folder, which was not run (F14's stages up to routing come from 1990d67,
+whose stage inputs 94d665a leaves unchanged). The run records are under `runs/`.
 
 ## Release 1.1 (run F13)
 
@@ -110,8 +110,8 @@ them.
 | About 32,000 placed instances (estimate) | 112,880 cells routed; the datapath at one update per 72 cycles needs far more than the estimate | 128,210 |
 | Throughput: one update per 72 cycles; latency at most 200 core cycles | 72 cycles and 194 cycles (bench capacity and latency runs, sign-off bench and goals) | 72 and 194 cycles |
 | Full-load power | 56.74 mW at typical: standard cells 37.04 (15.46 of it clock network), SRAMs 8.54, pads 11.17; 46.86 mW at slow (checks/power; workload activity on the final netlist, zero-delay); sign-off power passes, 60.12 mW from its own simulation | 71.25 mW: cells 51.56 (clock 29.19); 58.29 mW at slow; sign-off 73.46 mW |
-| Idle standard-cell power at most 15% of full load | met: 14.72% (5.45 of 37.04 mW), by 0.28 of a point | 12.84% |
-| One anchor at most 40% of full-load core power | met: 37.11% | 35.91% |
+| Idle standard-cell power at most 15% of full load | 14.72% (5.45 of 37.04 mW) on activity files that gave about half of the pins another net's activity (runs/power.rst): void, not measured again | 12.84%, on the same faulty activity |
+| One anchor at most 40% of full-load core power | 37.11%, on the faulty activity files: void, not measured again | 35.91%, on the same faulty activity |
 | Static IR drop within 2% per rail at 1.25 times full load | VDD 0.28%, VSS 0.25% at sign-off's feed points, 0.28% and 0.26% fed at the bond pads (checks/power); sign-off ir 2 of 2 | VDD 0.39% / 0.51%, VSS 0.35% / 0.40% |
 | Supply pads strapped to the ring | every core supply pad; each pad's current at full load 2.96 to 11.05 mA (north and south VDD 4.77 and 7.78 mA, against 2.16 and 0.07 mA estimated before the straps) | no straps |
 | Supply current density at 1.25 times full load | passes on sign-off's per-segment currents (`make current-density`): highest use 15.3% (VSS Metal1 follow-pins), ring 4.2%, pad straps 1.2% | not checked |
@@ -127,13 +127,15 @@ them.
 | Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS (built and read back, not committed); the Liberty views carry no arcs for the report port's data outputs | VIEWS PASS |
 | Coverage at 90% of lines and branches | passes (3 of 3) | passes |
 
-Closed for release 1.1: every item of the sign-off command (signoff/pending is empty) and every target marked met above, the core utilization of 53% and the idle share among them.
+Closed for release 1.1: every item of the sign-off command (signoff/pending was empty) and every target marked met above, the core utilization of 53% among them. Its idle share rests on the faulty activity files, so whether release 1.1 met it, and was signed off, is not known.
 Open: the fast-corner hold margin (+0.007 ns, which the tidy stage's moves took from +0.020 ns), the idle share's margin (0.28 of a point), the figures of checks/power for releases 1.1 and 1.0 (power, IR maps and pad currents), which rest on activity files that gave about half of the netlist's pins another net's activity and were not measured again (runs/power.rst, Activity of nets that Yosys names), the instance count (112,880 against the plan's estimate of about 32,000), and the whole rebuild of cb584a8 from an empty build folder, which was not run (F13's stages up to routing come from d399b92, whose stage inputs cb584a8 leaves unchanged). The run records are under `runs/`.
 
 ## Release 1.0 (run F11)
 
-Release 1.0 is run F11, signed off: its whole `signoff run --record` in the modes func, shift and mbist ended in
-**SIGNOFF PASS** (29 checks passed, none failed; runs/signoff_f11.rst), and the project's checks pass. The RTL is
+Release 1.0 is run F11: its whole `signoff run --record` in the modes func, shift and mbist ended in **SIGNOFF
+PASS** (29 checks passed, none failed; runs/signoff_f11.rst), and the project's checks passed as they then ran. Its
+power figures, the idle share among them, rest on the faulty activity files (runs/power.rst), so whether release 1.0
+met them, and was signed off, is not known. The RTL is
 frozen at a102f4c (doc/plan.rst, RTL freeze). Run F10 built the RTL-freeze outline (die 3,195.36 x 3,197.88 um,
 10,218,378 um2) with `make signoff` from a clean checkout of fb2042d into an empty build folder. Its sign-off
 failed `clocks` on 3 of 9,685 register clock pins over 150 ps at the typical corner (up to 164.29 ps): registers
@@ -165,8 +167,8 @@ are in release 1.1's flow.
 | Latency at most 200 core cycles, pad to pad | 194 cycles (bench latency run, sign-off goals) | F11, a09a18a |
 | Full-load power | 71.25 mW at the typical corner: standard cells 51.56 (29.19 of it clock network), SRAMs 8.54, pads 11.16; 58.29 mW at the slow corner; workload activity on the final netlist with extracted parasitics; SRAM DOUT nets' switching not in the table (an estimate of 0.005 mW from toggles); sign-off power passes, 73.46 mW | F11, a09a18a, checks/power |
 | Static IR drop within 2% per rail at 1.25 times full load | VDD 4.63 mV (0.39%), VSS 4.25 mV (0.35%) at sign-off's feed points; fed at the bond pads 0.51% and 0.40% (maps runs/ir_vdd.png, runs/ir_vss.png); sign-off ir passes (2 of 2) | F11, a09a18a, checks/power |
-| Idle standard-cell power at most 15% of full load | 12.84% (idle 6.62 mW of standard cells against 51.56 mW, clock network in both, typical corner) | F11, a09a18a, checks/power |
-| One anchor at most 40% of full-load core power | 35.91% (cells and SRAMs, 21.58 against 60.10 mW, typical corner) | F11, a09a18a, checks/power |
+| Idle standard-cell power at most 15% of full load | 12.84% (idle 6.62 mW of standard cells against 51.56 mW, clock network in both, typical corner), on the faulty activity files, not measured again | F11, a09a18a, checks/power |
+| One anchor at most 40% of full-load core power | 35.91% (cells and SRAMs, 21.58 against 60.10 mW, typical corner), on the faulty activity files, not measured again | F11, a09a18a, checks/power |
 | At least 90% of flops behind clock gates | 97.11% (9,405 of 9,685 flops) | F11, a09a18a, checks/clock_gating |
 | Scan: eight chains, win_data to rpt_data | 8 chains of 1,208 or 1,209 flops shift a pattern unchanged, zero delay and with SDF delays at slow and fast | F11, a09a18a, checks/scan, checks/sdf |
 | MBIST over all eleven SRAMs | clean run passes and a stuck DOUT bit flags each memory alone (zero delay); all three groups with SDF delays at slow and fast, stuck bits on memories 0, 2, 9 and 10 | F11, a09a18a, checks/mbist, checks/sdf |
@@ -179,7 +181,7 @@ are in release 1.1's flow.
 | Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode | `make views`: VIEWS PASS, each Liberty written in a session of its own corner; the Liberty views carry no arcs for the report port's data outputs, whose clock is generated inside (runs/views.rst) | F11, a09a18a |
 | Coverage at 90% of lines and branches | passes (3 of 3) | F11, a09a18a |
 
-Closed for release 1.0: every item of the sign-off command (signoff/pending is empty) and every target marked met
+Closed for release 1.0: every item of the sign-off command (signoff/pending was empty) and every target marked met
 above. Open in release 1.0 and taken up by release 1.1: the core utilization (57.0% against the planned 53%), the
 clock network's share of full-load power, and the supply pads' path to the core ring. The instance count (128,210
 against the plan's estimate of about 32,000) stays above the estimate in both releases. The run records are under
